@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below came with a concrete failing
+case. The plan was fixed as stated, and each row names the bench run or flow
+run that covers the case. A second reading of the plan and the requirements
+gave S1 and S2.
+
+Bench runs are named by their ``+test`` plusarg in ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A test ends with three records queued and a high threshold of eight, so
+       ``gate_analysis`` never opens and the rows are never analysed. With a low
+       threshold of two the ``clk_ch`` gate closes with reads outstanding, and
+       the next test compares its bursts against stale read addresses.
+     - A region runs while its work is requested. Thresholds act only while the
+       producer is active, and afterwards every queue drains to empty. The
+       ``clk_ch`` gate stays open while reads are outstanding or the merge
+       buffer holds a row.
+     - ``end_of_test``, ``workload``, model ``fail_row_rmw``
+   * - R2
+     - serious
+     - Host WR and RD held during a fence and replayed afterwards collide with
+       data the PHY already moved and with new commands (seven cycles of
+       latency against four).
+     - No replay. Host words pass at fixed latency through a grace window, the
+       fence closes at a command boundary and drains with data phases, late
+       words are held back, counted and flagged.
+     - ``fence``, model ``fence``
+   * - R3
+     - serious
+     - A fence between the two words of an ACT sends half an activate followed
+       by a precharge or refresh.
+     - Closure and every change of bus owner happen at command boundaries
+       decoded from the first ACT word.
+     - ``fence``, model ``fence``
+   * - R4
+     - serious
+     - ``rst_ch0_n`` alone in mid-test resets one side of each two-clock FIFO.
+       The core side then reads stale records and repairs arbitrary rows.
+     - Either domain's reset resets both sides of each FIFO through its own
+       synchronizer. The test is aborted and flagged, and the tap is ignored
+       until both sides are out of reset.
+     - ``reset_ch``
+   * - R5
+     - serious
+     - ``rst_core_n`` under full host traffic drops about seven commands and the
+       return bus loses its beats.
+     - The pass-through stages carry no reset. A reset during a fence keeps the
+       channel fenced and runs a recovery sequence before hand-back.
+     - ``reset_core``, model ``fence``
+   * - R6
+     - serious
+     - In ``shift`` a chain hops from a ``clk_ch`` flop to a ``clk_core`` flop;
+       the trees differ by about 250 ps and hold fails by about 185 ps.
+     - Chains stay within one domain (partition chain 0 on the core clocks,
+       chain 1 on ``clk_ch``), and the partition's ``shift`` SDC gives each
+       clock port the top's source latency.
+     - flat ``shift`` timing; own scan shift simulation (not run yet)
+   * - R7
+     - serious
+     - Request flops on an early trunk tap break the 100 ps ``clk_core`` skew
+       limit and the port-register window.
+     - Request flops and enable synchronizers are on the balanced tree. The
+       enable path is budgeted at the cycle less the gate's lead.
+     - clock table at SS and FF; gating checks in sign-off (not run yet)
+   * - R8
+     - serious
+     - A ``fakeram7_64x256`` turned by 90 degrees puts its M4 pins in a row along
+       M4, where none can be reached.
+     - The fail-row SRAMs stay upright (R0 or MY), facing their lanes, and the
+       north band is at least 46.8 um plus halo tall.
+     - ``scripts/floorplan_check``
+   * - R9
+     - serious
+     - The return bus and the configuration wires pass the repair-log SRAM on
+       M6 alone: about 590 tracks for over 700 wires.
+     - A macro-free west-to-east corridor with a track budget, and a narrow
+       configuration bus.
+     - top global-route overflow; ``scripts/floorplan_check``
+   * - R10
+     - minor
+     - An asynchronously asserted force-open term changes ENA while the ICG
+       latch is open and cuts a runt pulse.
+     - The force-open term is a flop on the gate's ungated clock.
+     - gating checks in sign-off (not run yet)
+   * - R11
+     - minor
+     - The first outline leaves 17,580 um2 for the top, 53% instead of 50%.
+     - The outline is derived from the full area sum at the first synthesis.
+     - ``scripts/utilization``
+   * - S1
+     - serious
+     - ``rst_ch0_n`` alone after a test, while ``gate_test0`` is stopped, resets
+       the ``clk_ch`` pointers but not the core-side pointers, which sit on the
+       stopped clock. The FIFO looks non-empty and old words reach the table.
+     - The core-side FIFO pointers sit on ungated ``clk_core`` and count a push
+       or pop only when the region's enable is 1, so the carried reset acts at
+       once. ``gate_test<c>`` is also forced open while the carried reset is
+       asserted.
+     - ``reset_ch`` (idle case)
+   * - S2
+     - serious
+     - A keeper REFA issued just before hand-back: ``fence_ready`` falls one
+       cycle later and the controller's ACT reaches a bank that is still
+       refreshing.
+     - ``fence_ready`` falls only when ``tRP``, ``tRFC`` and ``tMOD`` have all
+       passed and the keeper has stopped (interface, Fence, step 7).
+     - ``fence``, model ``fence``
