@@ -544,8 +544,12 @@ Resets
   reset, and the reset is carried into ``clk_core``, where it resets the
   ``clk_core`` sides of both FIFOs, whether or not ``gate_test<c>`` is running.
 - A running test or retest of channel c is aborted: ``TEST_ABORTED`` and
-  ``TEST_DONE`` rise, the BIST stops at the next row boundary, and no record from
-  reads issued before the reset reaches the table. The fence then hands back.
+  ``TEST_DONE`` rise, the BIST stops issuing, closes its row, and the fence then
+  hands back. Records that had already reached the record FIFO may still be
+  applied in the two or three cycles the reset takes to cross, because they
+  describe real failures. No burst that arrives after the reset is compared,
+  and after the reset both FIFOs hold nothing from before it, so the next test
+  gives exactly its own records.
 - The tap is ignored until both sides are out of reset.
 - Other channels and the host path are not affected.
 
