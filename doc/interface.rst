@@ -764,8 +764,8 @@ Partition ports
      - in
      - 1
      - ``clk_core``
-     - lane ready, already qualified by the analysis region's enable; a record
-       moves in each cycle with both high
+     - lane ready, already qualified by the analysis region's enable, so a
+       record moves in each cycle with both high
    * - ``rep_request``, ``rep_op``, ``rep_key``
      - in
      - 1, 2, 20
@@ -788,11 +788,6 @@ Partition ports
      - 1
      - ``clk_core``
      - register output, asks for ``gate_analysis``
-   * - ``analysis_enable``
-     - in
-     - 1
-     - ``clk_core``
-     - the enable of ``gate_analysis`` in this cycle
    * - ``channel_clock_request``
      - out
      - 1

@@ -518,8 +518,7 @@ module dampier_ppr (
     .rep_aborted        (rep_aborted[0]),
     .test_clock_request (test_clock_request[0]),
     .channel_clock_request (channel_clock_request[0]),
-    .analysis_request   (analysis_request[0]),
-    .analysis_enable    (analysis_enable)
+    .analysis_request   (analysis_request[0])
   );
 
   ppr_channel u_channel1 (
@@ -557,8 +556,7 @@ module dampier_ppr (
     .rep_aborted        (rep_aborted[1]),
     .test_clock_request (test_clock_request[1]),
     .channel_clock_request (channel_clock_request[1]),
-    .analysis_request   (analysis_request[1]),
-    .analysis_enable    (analysis_enable)
+    .analysis_request   (analysis_request[1])
   );
 
   ppr_channel u_channel2 (
@@ -596,8 +594,7 @@ module dampier_ppr (
     .rep_aborted        (rep_aborted[2]),
     .test_clock_request (test_clock_request[2]),
     .channel_clock_request (channel_clock_request[2]),
-    .analysis_request   (analysis_request[2]),
-    .analysis_enable    (analysis_enable)
+    .analysis_request   (analysis_request[2])
   );
 
   ppr_channel u_channel3 (
@@ -635,8 +632,7 @@ module dampier_ppr (
     .rep_aborted        (rep_aborted[3]),
     .test_clock_request (test_clock_request[3]),
     .channel_clock_request (channel_clock_request[3]),
-    .analysis_request   (analysis_request[3]),
-    .analysis_enable    (analysis_enable)
+    .analysis_request   (analysis_request[3])
   );
 
   // TOP SCAN CHAINS

@@ -150,10 +150,8 @@ module ppr_bist_sequencer (
   assign element_word = program_elements[element];
   assign next_element = element + 3'd1;
 
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      element_enables[index] = program_elements[index][0];
-    end
+  for (genvar index = 0; index < 8; index++) begin : g_element_enable
+    assign element_enables[index] = program_elements[index][0];
   end
 
   assign next_element_enabled = (element != 3'd7) & element_enables[next_element];

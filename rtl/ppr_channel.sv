@@ -49,10 +49,7 @@ module ppr_channel #(
   // REGION CLOCKS
   output logic         test_clock_request,
   output logic         analysis_request,
-  output logic         channel_clock_request,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         analysis_enable       // already folded into rec_ready by the top
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         channel_clock_request
 );
 
   // RESETS

@@ -88,7 +88,9 @@ module ppr_compare (
   end
 
   always_ff @(posedge clk) begin
-    dq_count <= dq_ones;
+    for (int dq = 0; dq < 32; dq++) begin
+      dq_count[dq] <= dq_ones[dq];
+    end
     dq_mask <= dq_any;
     dq_key <= mismatch_key;
     dq_row_last <= mismatch_row_last;
@@ -114,7 +116,9 @@ module ppr_compare (
   end
 
   always_ff @(posedge clk) begin
-    quarter_count <= quarter_sum;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      quarter_count[quarter] <= quarter_sum[quarter];
+    end
     quarter_mask <= dq_mask;
     quarter_key <= dq_key;
     quarter_row_last <= dq_row_last;

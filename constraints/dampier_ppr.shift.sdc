@@ -1,0 +1,54 @@
+# CLOCKS
+# scan_clk is created at its own port. With test_mode at 1 every clock mux selects it, so each tree sees scan_clk
+# with the latency of its real path from the west edge.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Shift mode selects scan_clk in the clock muxes, opens every clock gate through its test pin and selects the scan
+# input of every flop.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so their arcs get 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# ELECTRICAL
+set_max_transition 160 [current_design]
+set_max_fanout 32 [current_design]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# SCAN CHAINS
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS
+# Every register runs on scan_clk in this mode, so the other data ports get the scan budget as well.
+set data_inputs [get_ports {host_ch*_row[*] host_ch*_col[*] tap_ch*_rddata[*] tap_ch*_rddata_valid ret_in_data[*]
+  ret_in_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$scan -max 2000 $data_inputs
+set_input_delay {*}$scan -min 0 $data_inputs
+set data_outputs [get_ports {fence_ready[*] dfi_ch*_row[*] dfi_ch*_col[*] dfi_ch*_wrdata[*] dfi_ch*_wrdata_en
+  ret_out_data[*] ret_out_valid apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$scan -max 2000 $data_outputs
+set_output_delay {*}$scan -min 0 $data_outputs
+
+# RESETS
+# Resets assert asynchronously into their synchronizers. One core period bounds the wire, and hold has no meaning.
+set reset_inputs [get_ports {rst_core_n rst_ch*_n rst_apb_n}]
+set_max_delay 943 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
