@@ -249,9 +249,10 @@ request from the repair scheduler is pending or running. The sequence is:
 1. Request. ``fence_ready[c]`` rises four cycles after the cycle in which the
    request arises in the channel (``CH_STATUS.FENCE_READY`` one cycle earlier).
 2. Grace window. For ``GRACE`` cycles after ``CH_STATUS.FENCE_READY`` rises,
-   host words still pass at the fixed latency. The controller stops issuing
-   commands at most four cycles after it sees ``fence_ready``, and a word takes
-   three cycles to cross the block, so ``GRACE`` must be at least 8.
+   host words still pass at the fixed latency. With the request in cycle t,
+   the controller sees ``fence_ready`` in cycle t+4, its last word leaves in
+   t+7 and reaches the DFI in t+10, the last of the cycles t+3 to t+10 in which
+   host words pass, so ``GRACE`` must be at least 8.
 3. Closure. At the end of the grace window the fence closes at the next command
    boundary. If the last host row word of the window is the first cycle of an
    ACT, its second cycle is forwarded too.
@@ -262,19 +263,26 @@ request from the repair scheduler is pending or running. The sequence is:
    It then issues a PREA and waits ``tRP``. ``CH_STATUS.OWNED`` rises.
 5. Owned. The refresh keeper issues a REFA at once and then one every
    ``tREFI`` cycles. The BIST sequencer and the PPR sequencer use the bus
-   between refreshes. The owner changes only at command boundaries, and the
-   keeper takes the bus only when every bank is precharged. A PPR sequence is
-   never interrupted, so a refresh that falls due during one is issued right
-   after it.
+   between refreshes. The owner changes only at command boundaries, and an
+   owner releases the bus only once its last command has finished: the keeper
+   ``tRFC`` after its REFA, the BIST ``tRP`` after its PRE, the PPR sequencer
+   ``tMOD`` after its last MRS. The keeper takes the bus only when every bank is
+   precharged. A PPR sequence is never interrupted, so a refresh that falls due
+   during one is issued right after it.
 6. Late host words. Any host row word other than RNOP, or column word other
-   than CNOP, that reaches the channel after closure and before hand-back is
-   not forwarded. It is counted in ``CH_LATE_COUNT`` and sets
-   ``CH_STATUS.LATE_COMMAND``. A late ACT counts once for its two words.
+   than CNOP, that reaches the channel after closure and before hand-back, or
+   in the three cycles after ``CH_STATUS.FENCE_READY`` falls, is not
+   forwarded. It is counted in ``CH_LATE_COUNT`` and sets
+   ``CH_STATUS.LATE_COMMAND``. The two words of an ACT are forwarded or dropped
+   together, decided on the first word, and a dropped ACT counts once. The
+   three cycles cover every word that the controller sent while
+   ``fence_ready[c]`` was high, including when a new fence's grace window
+   starts in them.
 7. Hand-back. When no request remains and the owner has finished, the keeper
-   stops, the channel issues a PREA, and waits until ``tRP`` after that PREA,
-   ``tRFC`` after the last REFA and ``tMOD`` after the last MRS have all passed.
-   Only then do ``CH_STATUS.FENCE_READY`` and one cycle later ``fence_ready[c]``
-   fall. Every bank is precharged and idle, no refresh is running and no mode
+   stops. Once every command on the bus has finished (``tRFC`` after the last
+   REFA, ``tMOD`` after the last MRS, ``tRP`` after the last PRE), the channel
+   issues a PREA and waits ``tRP``. Only then do ``CH_STATUS.FENCE_READY`` and
+   one cycle later ``fence_ready[c]`` fall. Every bank is precharged and idle, no refresh is running and no mode
    register is in PPR mode when ``fence_ready[c]`` falls, so the controller may
    issue an ACT in the next cycle. The controller must resume refresh itself
    within ``tREFI`` of the fall.
@@ -293,6 +301,13 @@ Requests that meet:
   ends.
 - A host word that arrives in the same cycle as the closure is forwarded if and
   only if it is inside the grace window.
+- A request that arises during the hand-back lets the hand-back complete. The
+  new fence starts in the next cycle, so ``fence_ready[c]`` is low for at least
+  three cycles, and the controller's words in them pass in the new grace
+  window.
+- A running test holds off a pending repair of its channel, so tests started
+  back to back can delay a repair without bound. Software starts a test only
+  when ``STATUS.REPAIR_BUSY`` is 0 if repairs must go first.
 
 Test sequence and records
 -------------------------
@@ -434,8 +449,11 @@ A record is applied as follows.
 Spares are counted per bank (32 banks per channel, both pseudo channels). Each
 bank has ``SPARES.SOFT`` soft and ``SPARES.HARD`` hard spares after a table
 clear. Two records of one set in consecutive slots are applied in order, the
-second seeing the first's result. Records are applied whether or not repairs
-are enabled, and applying a record never waits for a repair.
+second seeing the first's result. Every read of the table (records, the
+scheduler's scans and marks, and APB table reads) sees every earlier update.
+Records are applied whether or not repairs are enabled, and applying a record
+never waits for a repair. A scheduler mark is a read-modify-write in a slot
+that carries no record.
 
 Repairs run only while ``CONTROL.REPAIR_ENABLE`` is 1. The repair scheduler
 visits the channels with pending entries in round-robin order. In a channel it
@@ -530,10 +548,16 @@ Resets
   retest in progress ends, and the test logic of each channel and its
   ``clk_ch`` side (compare, merge buffer, both FIFOs) are reset.
 - If channel c was fenced when the reset arrived, ``fence_ready[c]`` stays high
-  through the reset. After release the channel issues a PREA, waits ``tRP``,
-  issues MRS to mode register 12 with value 0, and waits ``tMOD`` and ``tRFC``.
-  Only then does ``fence_ready[c]`` fall. Host words that arrive meanwhile are
-  late words. If channel c was not fenced, nothing is seen on its DFI.
+  through the reset. An ACT whose first word had left the block is completed in
+  the next cycle, because the output stage holds the second word without reset.
+  After release the channel waits until every command that left the block has
+  finished, issues a PREA, waits ``tRP``, issues MRS to mode register 12 with
+  value 0 and waits ``tMOD``. Only then does ``fence_ready[c]`` fall. Host words
+  that arrive meanwhile are late words. If channel c was not fenced, nothing is
+  seen on its DFI.
+- The drain timer, which tracks when the commands that left the block finish,
+  carries no reset, so a fence requested right after an unfenced reset still
+  waits out a host REFA issued before it.
 - APB transfers are held (``apb_pready`` low) until the core side is out of reset.
 - Tables, spare counts and the repair log are cleared at release, so the first
   ``TABLE_INDEX`` read after release returns 0.
