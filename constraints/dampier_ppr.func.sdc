@@ -71,27 +71,28 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN PORTS
 # Chains 2c and 2c+1 run through partition c on its core and channel clocks. Chain 8 runs through top registers on
-# clk_core, and chain 9 starts on clk_apb and ends on clk_core behind a lockup latch. In this mode their ports only
-# need to be timed, so each gets half a cycle of the clock at its end of the chain.
+# clk_core, and chain 9 starts on clk_apb and ends on clk_core behind a lockup latch. In this mode nothing outside
+# uses them, so each is only bounded by a cycle of the clock at its end of the chain less 100 ps. The chain ends sit
+# in the partitions, up to 350 um from the west edge, and half a cycle would not cover that wire.
 foreach channel {0 1 2 3} {
   set core_chain [expr {2 * $channel}]
   set channel_chain [expr {2 * $channel + 1}]
-  set_input_delay {*}$core -max 470 [get_ports "scan_in\[$core_chain\]"]
+  set_input_delay {*}$core -max 100 [get_ports "scan_in\[$core_chain\]"]
   set_input_delay {*}$core -min 0 [get_ports "scan_in\[$core_chain\]"]
-  set_output_delay {*}$core -max 470 [get_ports "scan_out\[$core_chain\]"]
+  set_output_delay {*}$core -max 100 [get_ports "scan_out\[$core_chain\]"]
   set_output_delay {*}$core -min 0 [get_ports "scan_out\[$core_chain\]"]
-  set_input_delay {*}[at_mean_arrival clk_ch$channel] -max 470 [get_ports "scan_in\[$channel_chain\]"]
+  set_input_delay {*}[at_mean_arrival clk_ch$channel] -max 100 [get_ports "scan_in\[$channel_chain\]"]
   set_input_delay {*}[at_mean_arrival clk_ch$channel] -min 0 [get_ports "scan_in\[$channel_chain\]"]
-  set_output_delay {*}[at_mean_arrival clk_ch$channel] -max 470 [get_ports "scan_out\[$channel_chain\]"]
+  set_output_delay {*}[at_mean_arrival clk_ch$channel] -max 100 [get_ports "scan_out\[$channel_chain\]"]
   set_output_delay {*}[at_mean_arrival clk_ch$channel] -min 0 [get_ports "scan_out\[$channel_chain\]"]
 }
-set_input_delay {*}$core -max 470 [get_ports {scan_in[8]}]
+set_input_delay {*}$core -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core -max 470 [get_ports {scan_out[8]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[9]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$core -max 470 [get_ports {scan_out[9]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[9]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[9]}]
 
 # RESETS

@@ -555,6 +555,8 @@ Resets
   value 0 and waits ``tMOD``. Only then does ``fence_ready[c]`` fall. Host words
   that arrive meanwhile are late words. If channel c was not fenced, nothing is
   seen on its DFI.
+- A BIST write whose data phase falls after the reset gets no write data, so
+  its column holds unknown data. The test it belonged to is lost anyway.
 - The drain timer, which tracks when the commands that left the block finish,
   carries no reset, so a fence requested right after an unfenced reset still
   waits out a host REFA issued before it.

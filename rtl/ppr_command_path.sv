@@ -65,7 +65,6 @@ module ppr_command_path (
     IDLE,
     GRACE,
     DRAIN,
-    CLOSE_PRECHARGE,
     CLOSE_WAIT,
     OWNED,
     REFRESH,
@@ -78,21 +77,27 @@ module ppr_command_path (
     PPR_PRECHARGE_WAIT,
     PPR_EXIT,
     PPR_EXIT_WAIT,
-    HANDBACK_PRECHARGE,
+    HANDBACK_DRAIN,
     HANDBACK_WAIT,
-    RECOVER_PRECHARGE,
+    RECOVER_DRAIN,
     RECOVER_PRECHARGE_WAIT,
-    RECOVER_MODE,
-    RECOVER_MODE_WAIT,
-    RECOVER_REFRESH_WAIT
+    RECOVER_MODE_WAIT
   } state_t;
 
   state_t      state;
   state_t      state_next;
-  logic        fenced;
   logic        host_open;
   logic        host_open_next;
+  logic        host_pass;
   logic        request_delayed;
+  logic        request_blocked;
+
+  // Fall of the fence, no reset
+  logic        ready_delayed;
+  logic        ready_fall;
+  logic        fall_delayed;
+  logic        fall_delayed_twice;
+  logic        drop_window;
 
   // Pass-through stage
   logic [19:0] in_row;
@@ -111,16 +116,26 @@ module ppr_command_path (
   logic [2:0]  in_col_code;
   logic        bist_row_select;
   logic        bist_col_select;
+  logic [8:0]  read_wait;
+  logic [8:0]  write_wait;
 
-  // Drain and late words
+  // Output stage
+  logic        second_pending;
+  logic        second_from_own;
+  logic        activate_leaving;
+  logic [9:0]  own_row_wait;
+  logic [8:0]  own_col_wait;
+  logic [9:0]  bist_row_wait;
+  logic [8:0]  bist_col_wait;
+  logic [9:0]  dfi_row_wait;
+  logic [8:0]  dfi_col_wait;
+
+  // Drain timer and late words
   logic [9:0]  drain_count;
-  logic [9:0]  drain_decrement;
-  logic [9:0]  drain_row;
-  logic [9:0]  drain_col;
-  logic [9:0]  drain_next;
   logic        count_above_row;
   logic        count_above_col;
   logic        row_above_col;
+  logic        bus_quiet;
   logic        late_row;
   logic        late_col;
   logic [16:0] late_sum;
@@ -172,6 +187,8 @@ module ppr_command_path (
   assign in_row_code = in_row[2:0];
   assign in_col_code = in_col[2:0];
   assign in_row_activate = (in_row_code == ROW_ACTIVATE) & ~in_second;
+  assign read_wait = {3'd0, read_latency} + 9'd2;
+  assign write_wait = {1'b0, twr} + {5'd0, write_latency} + 9'd2;
 
   always_comb begin
     host_row_wait = 10'd0;
@@ -189,8 +206,8 @@ module ppr_command_path (
 
   always_comb begin
     case (host_col_code)
-      COLUMN_READ: host_col_wait = {3'd0, read_latency} + 9'd2;
-      COLUMN_WRITE: host_col_wait = {1'b0, twr} + {5'd0, write_latency} + 9'd2;
+      COLUMN_READ: host_col_wait = read_wait;
+      COLUMN_WRITE: host_col_wait = write_wait;
       COLUMN_MODE: host_col_wait = {1'b0, tmod};
       default: host_col_wait = 9'd0;
     endcase
@@ -205,74 +222,131 @@ module ppr_command_path (
     in_col_wait <= host_col_wait;
   end
 
+  // FENCE FALL
+  // Host words stay blocked for three cycles after the fall, which covers every
+  // word sent while the top's fence_ready was still high. Like the pass-through
+  // stages these flops carry no reset, so a core reset cannot shorten the window.
+  always_ff @(posedge clk) begin
+    ready_delayed <= fence_ready;
+    fall_delayed <= ready_fall;
+    fall_delayed_twice <= fall_delayed;
+  end
+
+  assign ready_fall = ready_delayed & ~fence_ready;
+  assign drop_window = ready_fall | fall_delayed | fall_delayed_twice;
+  assign request_blocked = ready_fall | fall_delayed;
+
   // OWNER MULTIPLEXER
   // The second word of an ACT follows its first word, so a fence never splits an ACT.
-  assign row_forward = in_second ? first_forwarded : host_open;
+  assign host_pass = host_open & ~drop_window;
+  assign row_forward = in_second ? first_forwarded : host_pass;
   assign bist_row_select = bist_row_valid & bist_enable;
   assign bist_col_select = bist_col_valid & bist_enable;
+  assign activate_leaving = ~second_pending & ~row_forward & (own_row_valid ? own_row[2:0] == ROW_ACTIVATE : bist_row_select & (bist_row[2:0] == ROW_ACTIVATE));
 
   always_ff @(posedge clk) begin
     first_forwarded <= row_forward & in_row_activate;
   end
 
+  // An ACT of the BIST or the PPR sequencer whose first word has left is
+  // completed from the source's word register, which carries no reset and
+  // already holds the second word, so a core reset between the two words still
+  // finishes the ACT.
   always_ff @(posedge clk) begin
-    if (row_forward) begin
+    second_pending <= activate_leaving;
+    second_from_own <= own_row_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_pending) begin
+      dfi_row <= second_from_own ? own_row : bist_row;
+      dfi_row_wait <= 10'd0;
+    end else if (row_forward) begin
       dfi_row <= in_row;
+      dfi_row_wait <= in_row_wait;
     end else if (own_row_valid) begin
       dfi_row <= own_row;
+      dfi_row_wait <= own_row_wait;
     end else if (bist_row_select) begin
       dfi_row <= bist_row;
+      dfi_row_wait <= bist_row_wait;
     end else begin
       dfi_row <= {17'd0, ROW_NOP};
+      dfi_row_wait <= 10'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (host_open) begin
+    if (host_pass) begin
       dfi_col <= in_col;
+      dfi_col_wait <= in_col_wait;
     end else if (own_col_valid) begin
       dfi_col <= own_col;
+      dfi_col_wait <= own_col_wait;
     end else if (bist_col_select) begin
       dfi_col <= bist_col;
+      dfi_col_wait <= bist_col_wait;
     end else begin
       dfi_col <= {13'd0, COLUMN_NOP};
+      dfi_col_wait <= 9'd0;
     end
   end
 
-  // DRAIN TIMER
-  // Tracks every forwarded host command, so that the drain after closure knows
-  // when the last one has finished.
-  assign drain_decrement = (drain_count == 10'd0) ? 10'd0 : drain_count - 10'd1;
-  assign drain_row = row_forward ? in_row_wait : 10'd0;
-  assign drain_col = host_open ? {1'b0, in_col_wait} : 10'd0;
-
-  // The three comparisons run side by side; the count wins only when it is
-  // above both new waits, so its decrement is never compared.
-  assign count_above_row = drain_count > drain_row;
-  assign count_above_col = drain_count > drain_col;
-  assign row_above_col = drain_row >= drain_col;
+  // Waits of the block's own words
+  always_comb begin
+    case (bist_row[2:0])
+      ROW_ACTIVATE: bist_row_wait = {2'd0, tras};
+      ROW_PRECHARGE: bist_row_wait = {2'd0, trp};
+      default: bist_row_wait = 10'd0;
+    endcase
+  end
 
   always_comb begin
-    if (count_above_row && count_above_col) begin
-      drain_next = drain_decrement;
-    end else if (row_above_col) begin
-      drain_next = drain_row;
-    end else begin
-      drain_next = drain_col;
-    end
+    case (bist_col[2:0])
+      COLUMN_READ: bist_col_wait = read_wait;
+      COLUMN_WRITE: bist_col_wait = write_wait;
+      default: bist_col_wait = 9'd0;
+    endcase
   end
+
+  always_comb begin
+    case (own_row[2:0])
+      ROW_ACTIVATE: own_row_wait = {2'd0, tras};
+      ROW_PRECHARGE: own_row_wait = {2'd0, trp};
+      ROW_PRECHARGE_ALL: own_row_wait = {2'd0, trp};
+      ROW_REFRESH_ALL: own_row_wait = trfc;
+      default: own_row_wait = 10'd0;
+    endcase
+  end
+
+  assign own_col_wait = {1'b0, tmod};
+
+  // DRAIN TIMER
+  // Counts down to the cycle in which every command that has left the block has
+  // finished, host and own words alike. It carries no reset, so it still covers
+  // commands sent before a core reset. In four-state simulation an unknown count
+  // takes the load branch, so the count is known a cycle after the output stage.
+  assign count_above_row = drain_count > dfi_row_wait;
+  assign count_above_col = drain_count > {1'b0, dfi_col_wait};
+  assign row_above_col = dfi_row_wait >= {1'b0, dfi_col_wait};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      drain_count <= 10'd0;
+    if (count_above_row && count_above_col) begin
+      drain_count <= drain_count - 10'd1;
+    end else if (row_above_col) begin
+      drain_count <= dfi_row_wait;
     end else begin
-      drain_count <= drain_next;
+      drain_count <= {1'b0, dfi_col_wait};
     end
   end
 
+  // A word forwarded from the input stage reaches the DFI a cycle later, so
+  // it must not collide with an own word decided now.
+  assign bus_quiet = (drain_count == 10'd0) & (dfi_row_wait == 10'd0) & (dfi_col_wait == 9'd0) & ~row_forward;
+
   // LATE HOST WORDS
-  assign late_row = ~host_open & ~in_second & (in_row_code != ROW_NOP) & (in_row_code != ROW_RESERVED);
-  assign late_col = ~host_open & ((in_col_code == COLUMN_READ) | (in_col_code == COLUMN_WRITE) | (in_col_code == COLUMN_MODE));
+  assign late_row = ~host_pass & ~in_second & (in_row_code != ROW_NOP) & (in_row_code != ROW_RESERVED);
+  assign late_col = ~host_pass & ((in_col_code == COLUMN_READ) | (in_col_code == COLUMN_WRITE) | (in_col_code == COLUMN_MODE));
   assign late_sum = {1'b0, late_count} + {16'd0, late_row} + {16'd0, late_col};
 
   always_ff @(posedge clk) begin
@@ -299,7 +373,7 @@ module ppr_command_path (
 
   // FENCE SEQUENCER
   assign wait_done = wait_count == 16'd0;
-  assign refresh_issue = (state == OWNED) & refresh_due & bist_boundary;
+  assign refresh_issue = (state == OWNED) & refresh_due & bist_boundary & bus_quiet;
   assign bist_grant = (state == OWNED) & ~refresh_due;
 
   always_comb begin
@@ -314,7 +388,7 @@ module ppr_command_path (
     keeper_stop = 1'b0;
     case (state)
       IDLE: begin
-        if (request_delayed) begin
+        if (request_delayed && !request_blocked) begin
           state_next = GRACE;
         end
       end
@@ -324,16 +398,13 @@ module ppr_command_path (
         end
       end
       DRAIN: begin
-        if ((drain_count == 10'd0) && !row_forward) begin
-          state_next = CLOSE_PRECHARGE;
+        if (bus_quiet) begin
+          own_row_next = {17'd0, ROW_PRECHARGE_ALL};
+          own_row_valid_next = 1'b1;
+          load_wait = 1'b1;
+          wait_load = {8'd0, trp};
+          state_next = CLOSE_WAIT;
         end
-      end
-      CLOSE_PRECHARGE: begin
-        own_row_next = {17'd0, ROW_PRECHARGE_ALL};
-        own_row_valid_next = 1'b1;
-        load_wait = 1'b1;
-        wait_load = {8'd0, trp};
-        state_next = CLOSE_WAIT;
       end
       CLOSE_WAIT: begin
         if (wait_done) begin
@@ -347,11 +418,11 @@ module ppr_command_path (
           load_wait = 1'b1;
           wait_load = {6'd0, trfc};
           state_next = REFRESH;
-        end else if (ppr_run && !ppr_done && !refresh_due && bist_boundary) begin
+        end else if (ppr_run && !ppr_done && !refresh_due && bist_boundary && bus_quiet) begin
           state_next = PPR_ENTRY;
         end else if (!request_delayed && !ppr_run && bist_boundary) begin
           keeper_stop = 1'b1;
-          state_next = HANDBACK_PRECHARGE;
+          state_next = HANDBACK_DRAIN;
         end
       end
       REFRESH: begin
@@ -416,45 +487,39 @@ module ppr_command_path (
           state_next = OWNED;
         end
       end
-      HANDBACK_PRECHARGE: begin
-        own_row_next = {17'd0, ROW_PRECHARGE_ALL};
-        own_row_valid_next = 1'b1;
-        load_wait = 1'b1;
-        wait_load = {8'd0, trp};
-        state_next = HANDBACK_WAIT;
+      HANDBACK_DRAIN: begin
+        if (bus_quiet) begin
+          own_row_next = {17'd0, ROW_PRECHARGE_ALL};
+          own_row_valid_next = 1'b1;
+          load_wait = 1'b1;
+          wait_load = {8'd0, trp};
+          state_next = HANDBACK_WAIT;
+        end
       end
       HANDBACK_WAIT: begin
         if (wait_done) begin
           state_next = IDLE;
         end
       end
-      RECOVER_PRECHARGE: begin
-        own_row_next = {17'd0, ROW_PRECHARGE_ALL};
-        own_row_valid_next = 1'b1;
-        load_wait = 1'b1;
-        wait_load = {8'd0, trp};
-        state_next = RECOVER_PRECHARGE_WAIT;
+      RECOVER_DRAIN: begin
+        if (bus_quiet) begin
+          own_row_next = {17'd0, ROW_PRECHARGE_ALL};
+          own_row_valid_next = 1'b1;
+          load_wait = 1'b1;
+          wait_load = {8'd0, trp};
+          state_next = RECOVER_PRECHARGE_WAIT;
+        end
       end
       RECOVER_PRECHARGE_WAIT: begin
         if (wait_done) begin
-          state_next = RECOVER_MODE;
+          own_col_next = {8'd0, PPR_MODE_REGISTER, COLUMN_MODE};
+          own_col_valid_next = 1'b1;
+          load_wait = 1'b1;
+          wait_load = {8'd0, tmod};
+          state_next = RECOVER_MODE_WAIT;
         end
-      end
-      RECOVER_MODE: begin
-        own_col_next = {8'd0, PPR_MODE_REGISTER, COLUMN_MODE};
-        own_col_valid_next = 1'b1;
-        load_wait = 1'b1;
-        wait_load = {8'd0, tmod};
-        state_next = RECOVER_MODE_WAIT;
       end
       RECOVER_MODE_WAIT: begin
-        if (wait_done) begin
-          load_wait = 1'b1;
-          wait_load = {6'd0, trfc};
-          state_next = RECOVER_REFRESH_WAIT;
-        end
-      end
-      RECOVER_REFRESH_WAIT: begin
         if (wait_done) begin
           state_next = IDLE;
         end
@@ -466,15 +531,14 @@ module ppr_command_path (
   end
 
   assign host_open_next = (state_next == IDLE) | (state_next == GRACE);
-  assign fenced = state != IDLE;
 
   // A core reset during a fence keeps the channel fenced and replays the
   // recovery, because the DRAM may hold open rows or PPR mode that the
   // controller does not know of. Power-up leaves the X state unfenced.
   always_ff @(posedge clk) begin
     if (reset) begin
-      if (fenced) begin
-        state <= RECOVER_PRECHARGE;
+      if (fence_ready) begin
+        state <= RECOVER_DRAIN;
         host_open <= 1'b0;
         fence_ready <= 1'b1;
       end else begin
@@ -500,11 +564,13 @@ module ppr_command_path (
   end
 
   // GRACE WINDOW
+  // The input stage passes a word a cycle before it reaches the DFI, so the
+  // window opens in IDLE and GRACE lasts one cycle less than the window.
   always_ff @(posedge clk) begin
     if (reset) begin
       grace_count <= 8'd0;
     end else if (state == IDLE) begin
-      grace_count <= grace - 8'd1;
+      grace_count <= grace - 8'd2;
     end else if (grace_count != 8'd0) begin
       grace_count <= grace_count - 8'd1;
     end

@@ -66,6 +66,8 @@ module ppr_repair_scheduler (
   logic [5:0]       set;
   logic [1:0]       way;
   logic [1:0]       first_way;
+  logic [2:0]       cursor;                  // first way still to visit in this set
+  logic [3:0]       ways_pending;
   logic [3:0]       ways_left;
   logic [63:0]      summary;
   logic [63:0]      channel_result;
@@ -85,7 +87,11 @@ module ppr_repair_scheduler (
 
   assign channel_result = result_data[channel];
 
-  // Lowest pending way of the set not yet handled in this pass
+  for (genvar index = 0; index < 4; index++) begin : g_pending
+    assign ways_pending[index] = channel_result[16 * index + 15] && 3'(index) >= cursor;
+  end
+
+  // Lowest pending way at or after the cursor
   always_comb begin
     first_way = 2'd0;
     for (int index = 3; index >= 0; index--) begin
@@ -114,6 +120,7 @@ module ppr_repair_scheduler (
             channel <= next_channel;
             last_channel <= next_channel;
             set <= '0;
+            cursor <= '0;
             state <= SCHEDULE_SCAN;
           end
         end
@@ -127,14 +134,14 @@ module ppr_repair_scheduler (
         SCHEDULE_SCAN_WAIT: begin
           if (schedule_result_valid[channel]) begin
             summary <= channel_result;
-            ways_left <= {channel_result[63], channel_result[47], channel_result[31], channel_result[15]};
+            ways_left <= ways_pending;
             state <= SCHEDULE_CHECK;
           end
         end
         SCHEDULE_CHECK: begin
           if (ways_left != 4'd0) begin
             way <= first_way;
-            ways_left[first_way] <= 1'b0;
+            cursor <= {1'b0, first_way} + 3'd1;
             repair_hard <= summary[16 * first_way + 14];
             rep_key <= {summary[16 * first_way +: 14], set};
             if (stop) begin
@@ -146,6 +153,7 @@ module ppr_repair_scheduler (
             state <= SCHEDULE_IDLE;
           end else begin
             set <= set + 6'd1;
+            cursor <= '0;
             state <= SCHEDULE_SCAN;
           end
         end
@@ -181,6 +189,9 @@ module ppr_repair_scheduler (
             state <= SCHEDULE_RELEASE;
           end
         end
+        // The retest starts only after its soft-repair mark has entered the
+        // lane, and the set is read again after every repair, because records
+        // applied meanwhile may have changed it.
         SCHEDULE_RELEASE: begin
           if (!rep_ack[channel]) begin
             if (!repair_hard && !repair_aborted && !table_clear_request) begin
@@ -188,7 +199,7 @@ module ppr_repair_scheduler (
               rep_op <= OPERATION_RETEST;
               state <= SCHEDULE_RETEST;
             end else begin
-              state <= SCHEDULE_CHECK;
+              state <= SCHEDULE_SCAN;
             end
           end
         end
@@ -200,7 +211,7 @@ module ppr_repair_scheduler (
         end
         SCHEDULE_RETEST_RELEASE: begin
           if (!rep_ack[channel]) begin
-            state <= SCHEDULE_CHECK;
+            state <= SCHEDULE_SCAN;
           end
         end
         default: begin
