@@ -28,6 +28,7 @@ module ppr_apb_slave (
   logic ack_synced;
   logic start;
   logic finish;
+  logic ready;
 
   ppr_sync #(
     .WIDTH (1)
@@ -40,18 +41,22 @@ module ppr_apb_slave (
   // HANDSHAKE
   // A transfer starts in its access phase once the previous handshake has
   // fully returned to zero, and ends with one cycle of apb_pready.
-  assign start = apb_psel && apb_penable && !request && !apb_pready && !ack_synced && !reset;
+  assign start = apb_psel && apb_penable && !request && !ready && !ack_synced && !reset;
   assign finish = request && ack_synced;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request <= 1'b0;
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       request <= start || (request && !ack_synced);
-      apb_pready <= finish;
+      ready <= finish;
     end
   end
+
+  // The synchronized reset asserts at once, so the port shows no ready in the
+  // cycle that the reset arrives, before the flop resets at the next edge.
+  assign apb_pready = ready & ~reset;
 
   // HOLDING REGISTERS
   // No reset, so an APB reset in mid-transfer leaves the core side a stable
