@@ -27,6 +27,14 @@ uncertainty_ns = [0.008, 0.028]
 
 # MACROS
 [[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.sv"]
 
