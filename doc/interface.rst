@@ -318,11 +318,17 @@ test. ``CH_STATUS.TEST_BUSY`` rises in the next cycle and ``TEST_DONE`` and
 ``CH_MARCH7`` over the address range of ``CH_RANGE_BANK``, ``CH_RANGE_ROW`` and
 ``CH_RANGE_COL``, once the fence is owned. A START while a test runs is ignored.
 
-Address order. An element with ascending order visits pseudo channel, then bank,
-then row, then column, each from first to last, with column fastest. A
-descending element visits the same addresses in exactly the reverse order. At
-each address the element's operations run in order. Each row is opened with one
-ACT and closed with one PRE for each element that visits it.
+Address order. With ``CH_RANGE_COL.ROW_FAST`` at 0 an element with ascending
+order visits pseudo channel, then bank, then row, then column, each from first
+to last, with column fastest. Each row is opened with one ACT and closed with
+one PRE for each element that visits it. With ``ROW_FAST`` at 1 the row is the
+fastest and the column the second fastest (pseudo channel, then bank, then
+column, then row), and every address is opened with its own ACT and closed with
+its own PRE, so the reads of one row spread over the whole pass of its bank and
+the merge buffer folds up to ``MERGE_DEPTH`` rows at once. A descending element
+visits the same addresses in exactly the reverse order. At each address the
+element's operations run in order. In both orders the last read of a row in an
+element is the read of its last column that comes last in that element.
 
 Data. The write data and the expected read data of an operation are
 ``pattern(background, seed, key, column) ^ {256{polarity}}``, where polarity is
@@ -704,7 +710,8 @@ partition over its configuration bus. Offsets:
      - RW. ``[14:0]`` first row. ``[30:16]`` last row
    * - ``0x24``
      - CH_RANGE_COL
-     - RW. ``[5:0]`` last column; columns 0 to last are tested
+     - RW. ``[5:0]`` last column; columns 0 to last are tested. ``[8]``
+       ROW_FAST (0): the row is the fastest address
    * - ``0x28``
      - CH_PATTERN
      - RW. ``[2:0]`` BACKGROUND. ``[15:8]`` SEED
