@@ -24,6 +24,7 @@ module ppr_bist #(
   input  logic [14:0]      first_row,
   input  logic [14:0]      last_row,
   input  logic [5:0]       last_column,
+  input  logic             row_fast,
   input  logic [2:0]       background,
   input  logic [7:0]       seed,
   input  logic [7:0]       trcd,
@@ -54,8 +55,9 @@ module ppr_bist #(
 
   // Reads of the compare and merge pipeline and of the record FIFO crossing
   // that are counted in neither core count: a pop shows in the read count
-  // after about 5 cycles, its record in the record count after about 12.
-  localparam int RECORD_PIPELINE = 8;
+  // after about 5 cycles, its record in the record count after about 12, and
+  // a second record of one burst waits one more cycle in the merge buffer.
+  localparam int RECORD_PIPELINE = 9;
 
   // Reads issued but not yet in the counts when the room flag is used.
   localparam int READS_IN_FLIGHT = 3;
@@ -72,6 +74,8 @@ module ppr_bist #(
   logic [14:0] row;
   logic [5:0]  column;
   logic        column_final;
+  logic        column_last;
+  logic        row_boundary;
   logic        element_end;
   logic        element_start;
   logic        start_descending;
@@ -132,6 +136,8 @@ module ppr_bist #(
     .row              (row),
     .column           (column),
     .column_final     (column_final),
+    .column_last      (column_last),
+    .row_boundary     (row_boundary),
     .element_end      (element_end),
     .element_start    (element_start),
     .start_descending (start_descending),
@@ -157,6 +163,7 @@ module ppr_bist #(
     .first_row            (first_row),
     .last_row             (last_row),
     .last_column          (last_column),
+    .row_fast             (row_fast),
     .retest               (retest),
     .retest_key           (retest_key),
     .element_start        (element_start),
@@ -169,6 +176,8 @@ module ppr_bist #(
     .row                  (row),
     .column               (column),
     .column_final         (column_final),
+    .column_last          (column_last),
+    .row_boundary         (row_boundary),
     .element_end          (element_end)
   );
 

@@ -11,6 +11,7 @@ module ppr_bist_address (
   input  logic [14:0] first_row,
   input  logic [14:0] last_row,
   input  logic [5:0]  last_column,
+  input  logic        row_fast,
   input  logic        retest,
   input  logic [19:0] retest_key,
 
@@ -27,6 +28,8 @@ module ppr_bist_address (
   output logic [14:0] row,
   output logic [5:0]  column,
   output logic        column_final,
+  output logic        column_last,
+  output logic        row_boundary,
   output logic        element_end
 );
 
@@ -38,9 +41,11 @@ module ppr_bist_address (
   logic [14:0] range_first_row;
   logic [14:0] range_last_row;
   logic [5:0]  range_last_column;
+  logic        range_row_fast;
 
   // Element bounds
   logic        descending;
+  logic        row_order;                 // row fastest in this element
   logic        pseudo_channel_end;
   logic [3:0]  bank_start;
   logic [3:0]  bank_end;
@@ -56,6 +61,7 @@ module ppr_bist_address (
   logic [14:0] source_first_row;
   logic [14:0] source_last_row;
   logic        row_final;
+  logic        bank_carry;
   logic        bank_final;
   logic        pseudo_channel_final;
   logic [14:0] row_stepped;
@@ -72,6 +78,7 @@ module ppr_bist_address (
       range_first_row <= first_row;
       range_last_row <= last_row;
       range_last_column <= last_column;
+      range_row_fast <= row_fast;
     end
   end
 
@@ -88,6 +95,7 @@ module ppr_bist_address (
   always_ff @(posedge clk) begin
     if (element_start) begin
       descending <= start_descending;
+      row_order <= range_row_fast;
       if (start_descending) begin
         pseudo_channel_end <= source_first_pseudo_channel;
         bank_start <= source_last_bank;
@@ -109,8 +117,12 @@ module ppr_bist_address (
   end
 
   // COUNTERS
-  assign column_final = column == column_end;
+  // In row order every address is a row of its own for the sequencer, while
+  // the last column still marks the last read of a row.
+  assign column_last = column == column_end;
+  assign column_final = column_last | row_order;
   assign row_final = row == row_end;
+  assign bank_carry = row_final & (column_last | ~row_order);
   assign bank_final = bank == bank_end;
   assign pseudo_channel_final = pseudo_channel == pseudo_channel_end;
   assign column_stepped = descending ? column - 6'd1 : column + 6'd1;
@@ -131,9 +143,13 @@ module ppr_bist_address (
         column <= 6'd0;
       end
     end else if (row_step) begin
-      column <= column_start;
-      if (row_final) begin
-        row <= row_start;
+      if (!row_order) begin
+        column <= column_start;
+      end else if (row_final) begin
+        column <= column_last ? column_start : column_stepped;
+      end
+      row <= row_final ? row_start : row_stepped;
+      if (bank_carry) begin
         if (bank_final) begin
           bank <= bank_start;
           if (!pseudo_channel_final) begin
@@ -142,8 +158,6 @@ module ppr_bist_address (
         end else begin
           bank <= bank_stepped;
         end
-      end else begin
-        row <= row_stepped;
       end
     end else if (column_step) begin
       column <= column_stepped;
@@ -156,7 +170,18 @@ module ppr_bist_address (
     if (element_start) begin
       element_end <= 1'b0;
     end else if (row_step) begin
-      element_end <= row_final & bank_final & pseudo_channel_final;
+      element_end <= bank_carry & bank_final & pseudo_channel_final;
+    end
+  end
+
+  // In row order a bank pass leaves rows with reads still to come, and their
+  // merge entries only leave on those reads. An abort therefore waits for the
+  // end of the pass, where every row visited has had its last read.
+  always_ff @(posedge clk) begin
+    if (element_start) begin
+      row_boundary <= 1'b1;
+    end else if (row_step) begin
+      row_boundary <= bank_carry | ~row_order;
     end
   end
 

@@ -41,6 +41,8 @@ module ppr_bist_sequencer (
   input  logic [14:0]       row,
   input  logic [5:0]        column,
   input  logic              column_final,
+  input  logic              column_last,
+  input  logic              row_boundary,
   input  logic              element_end,
   output logic              element_start,
   output logic              start_descending,
@@ -112,6 +114,7 @@ module ppr_bist_sequencer (
   logic [7:0]   precharge_count;
 
   logic         column_ready;
+  logic         stop_here;
   logic         read_allowed;
   logic         issue;
   logic         issue_read;
@@ -188,7 +191,8 @@ module ppr_bist_sequencer (
   assign issue_read = issue & ~operation_write;
   assign issue_write = issue & operation_write;
   assign close_ready = (ras_count == 8'd0) & (write_recovery_count == 9'd0) & (read_to_precharge_count == 3'd0);
-  assign activate_issue = (state == ROW_START) & grant & ~stop & ~stop_now;
+  assign stop_here = stop & row_boundary;
+  assign activate_issue = (state == ROW_START) & grant & ~stop_here & ~stop_now;
   assign activate_second_issue = state == ACTIVATE_SECOND;
   assign precharge_issue = (state == CLOSE) & close_ready;
   assign read_waiting = column_ready & ~operation_write & read_room & ~record_room & (write_to_read_count == 5'd0);
@@ -213,7 +217,7 @@ module ppr_bist_sequencer (
         state_next = ROW_START;
       end
       ROW_START: begin
-        if (stop || stop_now) begin
+        if (stop_here || stop_now) begin
           state_next = DONE;
         end else if (grant) begin
           state_next = ACTIVATE_SECOND;
@@ -344,7 +348,7 @@ module ppr_bist_sequencer (
       row_word <= {12'd0, bank, pseudo_channel, ROW_PRECHARGE};
     end
     col_word <= {2'd0, column, bank, pseudo_channel, operation_write ? COLUMN_WRITE : COLUMN_READ};
-    read_entry <= {6'd0, retest, column_final & (operation == element_last_read), seed, background, operation_code[1], column, key};
+    read_entry <= {6'd0, retest, column_last & (operation == element_last_read), seed, background, operation_code[1], column, key};
   end
 
 endmodule

@@ -133,6 +133,7 @@ module ppr_channel #(
   logic [14:0]      first_row;
   logic [14:0]      last_row;
   logic [5:0]       last_column;
+  logic             row_fast;
   logic [2:0]       background;
   logic [7:0]       seed;
   logic [7:0][11:0] march;
@@ -189,6 +190,7 @@ module ppr_channel #(
     .first_row            (first_row),
     .last_row             (last_row),
     .last_column          (last_column),
+    .row_fast             (row_fast),
     .background           (background),
     .seed                 (seed),
     .march                (march),
@@ -332,6 +334,7 @@ module ppr_channel #(
     .first_row            (first_row),
     .last_row             (last_row),
     .last_column          (last_column),
+    .row_fast             (row_fast),
     .background           (background),
     .seed                 (seed),
     .trcd                 (trcd),

@@ -51,6 +51,7 @@ module ppr_channel_registers (
   output logic [14:0]     first_row,
   output logic [14:0]     last_row,
   output logic [5:0]      last_column,
+  output logic            row_fast,
   output logic [2:0]      background,
   output logic [7:0]      seed,
   output logic [7:0][11:0] march,
@@ -147,6 +148,7 @@ module ppr_channel_registers (
       first_row <= 15'd0;
       last_row <= 15'd0;
       last_column <= 6'd0;
+      row_fast <= 1'b0;
       background <= 3'd0;
       seed <= 8'd0;
       threshold_low <= 6'd2;
@@ -189,6 +191,7 @@ module ppr_channel_registers (
         end
         ADDRESS_RANGE_COLUMN: begin
           last_column <= request_data[5:0];
+          row_fast <= request_data[8];
         end
         ADDRESS_PATTERN: begin
           background <= request_data[2:0];
@@ -246,7 +249,7 @@ module ppr_channel_registers (
       ADDRESS_PPR_TIMING: read_data = {tpgm_hard, tpgm_soft};
       ADDRESS_RANGE_BANK: read_data = {20'd0, last_bank, first_bank, 2'd0, last_pseudo_channel, first_pseudo_channel};
       ADDRESS_RANGE_ROW: read_data = {1'b0, last_row, 1'b0, first_row};
-      ADDRESS_RANGE_COLUMN: read_data = {26'd0, last_column};
+      ADDRESS_RANGE_COLUMN: read_data = {23'd0, row_fast, 2'd0, last_column};
       ADDRESS_PATTERN: read_data = {16'd0, seed, 5'd0, background};
       ADDRESS_THRESHOLD: read_data = {18'd0, threshold_high, 2'd0, threshold_low};
       ADDRESS_RECORD_COUNT: read_data = {16'd0, record_count};

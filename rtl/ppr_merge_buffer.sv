@@ -83,7 +83,7 @@ module ppr_merge_buffer #(
       assign above_mask[slot] = update_mask;
       assign above_count[slot] = update_count;
       assign above_retest[slot] = update_retest;
-      assign above_valid[slot] = evict_oldest;
+      assign above_valid[slot] = allocate;
     end else begin : g_below
       assign above_key[slot] = slot_key[slot+1];
       assign above_mask[slot] = slot_mask[slot+1];
@@ -166,7 +166,7 @@ module ppr_merge_buffer #(
   logic full_after;
 
   assign result_fail = |result_mask;
-  assign full_after = shift[LAST] ? evict_oldest : (slot_valid[LAST] | fill[LAST]);
+  assign full_after = shift[LAST] ? allocate : (slot_valid[LAST] | fill[LAST]);
 
   always_ff @(posedge clk) begin
     update_key <= result_key;
@@ -188,7 +188,7 @@ module ppr_merge_buffer #(
     end else begin
       update_valid <= result_valid;
       allocate <= result_valid & result_fail & !result_row_last & !lookup_hit_any;
-      evict_oldest <= result_valid & result_fail & !result_row_last & !lookup_hit_any & full_after;
+      evict_oldest <= result_valid & result_fail & !lookup_hit_any & full_after;
       remove_hit <= result_valid & result_row_last & lookup_hit_any;
       direct_out <= result_valid & result_fail & result_row_last & !lookup_hit_any;
       merge_in_place <= result_valid & !result_row_last & lookup_hit_any;
@@ -218,23 +218,87 @@ module ppr_merge_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A failing last read of a new row in a full buffer gives two records, the
+  // oldest entry and the burst. The burst waits in the hold, and every record
+  // after it goes through the hold until a cycle without a record empties it.
+  logic        event_valid;
+  logic [19:0] event_key;
+  logic [31:0] event_entry_mask;
+  logic [8:0]  event_entry_count;
+  logic [31:0] event_burst_mask;
+  logic [8:0]  event_burst_count;
+  logic        event_retest;
+  logic        event_partial;
+  logic        second_valid;
+  logic        hold_valid;
+  logic [19:0] hold_key;
+  logic [31:0] hold_entry_mask;
+  logic [8:0]  hold_entry_count;
+  logic [31:0] hold_burst_mask;
+  logic [8:0]  hold_burst_count;
+  logic        hold_retest;
+  logic        hold_partial;
+  logic        hold_next;
+
+  assign event_valid = remove_hit | evict_oldest | direct_out;
+  assign second_valid = evict_oldest & direct_out;
+
+  always_comb begin
     if (evict_oldest) begin
-      assembly_key <= slot_key[0];
-      assembly_entry_mask <= slot_mask[0];
-      assembly_entry_count <= slot_count[0];
-      assembly_burst_mask <= '0;
-      assembly_burst_count <= '0;
-      assembly_retest <= slot_retest[0];
+      event_key = slot_key[0];
+      event_entry_mask = slot_mask[0];
+      event_entry_count = slot_count[0];
+      event_burst_mask = '0;
+      event_burst_count = '0;
+      event_retest = slot_retest[0];
     end else begin
-      assembly_key <= update_key;
-      assembly_entry_mask <= chosen_mask & {32{remove_hit}};
-      assembly_entry_count <= chosen_count & {9{remove_hit}};
-      assembly_burst_mask <= update_mask;
-      assembly_burst_count <= update_count;
-      assembly_retest <= update_retest;
+      event_key = update_key;
+      event_entry_mask = chosen_mask & {32{remove_hit}};
+      event_entry_count = chosen_count & {9{remove_hit}};
+      event_burst_mask = update_mask;
+      event_burst_count = update_count;
+      event_retest = update_retest;
     end
-    assembly_partial <= evict_oldest;
+    event_partial = evict_oldest;
+  end
+
+  assign hold_next = hold_valid ? event_valid : second_valid;
+
+  always_ff @(posedge clk) begin
+    if (hold_valid) begin
+      assembly_key <= hold_key;
+      assembly_entry_mask <= hold_entry_mask;
+      assembly_entry_count <= hold_entry_count;
+      assembly_burst_mask <= hold_burst_mask;
+      assembly_burst_count <= hold_burst_count;
+      assembly_retest <= hold_retest;
+      assembly_partial <= hold_partial;
+    end else begin
+      assembly_key <= event_key;
+      assembly_entry_mask <= event_entry_mask;
+      assembly_entry_count <= event_entry_count;
+      assembly_burst_mask <= event_burst_mask;
+      assembly_burst_count <= event_burst_count;
+      assembly_retest <= event_retest;
+      assembly_partial <= event_partial;
+    end
+    if (second_valid) begin
+      hold_key <= update_key;
+      hold_entry_mask <= '0;
+      hold_entry_count <= '0;
+      hold_burst_mask <= update_mask;
+      hold_burst_count <= update_count;
+      hold_retest <= update_retest;
+      hold_partial <= 1'b0;
+    end else begin
+      hold_key <= event_key;
+      hold_entry_mask <= event_entry_mask;
+      hold_entry_count <= event_entry_count;
+      hold_burst_mask <= event_burst_mask;
+      hold_burst_count <= event_burst_count;
+      hold_retest <= event_retest;
+      hold_partial <= event_partial;
+    end
   end
 
   // RECORD
@@ -252,13 +316,15 @@ module ppr_merge_buffer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       assembly_valid <= 1'b0;
+      hold_valid <= 1'b0;
       record_push <= 1'b0;
     end else begin
-      assembly_valid <= remove_hit | evict_oldest | direct_out;
+      assembly_valid <= hold_valid | event_valid;
+      hold_valid <= hold_next;
       record_push <= assembly_valid;
     end
   end
 
-  assign busy = slot_valid[0] | update_valid | assembly_valid | record_push;
+  assign busy = slot_valid[0] | update_valid | hold_valid | assembly_valid | record_push;
 
 endmodule
