@@ -3,7 +3,7 @@ package ppr_model_pkg;
 
   // SIZES
   localparam int CHANNELS = 4;
-  localparam int MERGE_DEPTH = 16;
+  localparam int MERGE_DEPTH = 21;
   localparam int LOG_ENTRIES = 256;
   localparam int SETS = 64;
   localparam int WAYS = 4;
@@ -141,6 +141,7 @@ package ppr_model_pkg;
     logic [14:0] first_row;
     logic [14:0] last_row;
     logic [5:0] last_column;
+    logic row_fast;
     logic [2:0] background;
     logic [7:0] seed;
   } setup_t;
@@ -193,6 +194,7 @@ package ppr_model_pkg;
   merge_entry_t merge_buffer [CHANNELS][$];
   logic [63:0] pending_records [CHANNELS][$];
   logic [63:0] optional_records [CHANNELS][$];  // may reach the table while a channel reset crosses
+  int partial_records [CHANNELS];
 
   // FAIL-ROW TABLE
   logic [63:0] table_entry [CHANNELS][SETS][WAYS];
@@ -389,7 +391,7 @@ package ppr_model_pkg;
         CH_PPR_TIMING: channel_shadow[channel][index] = data;
         CH_RANGE_BANK: channel_shadow[channel][index] = data & 32'h0000_0FF3;
         CH_RANGE_ROW: channel_shadow[channel][index] = data & 32'h7FFF_7FFF;
-        CH_RANGE_COL: channel_shadow[channel][index] = data & 32'h0000_003F;
+        CH_RANGE_COL: channel_shadow[channel][index] = data & 32'h0000_013F;
         CH_PATTERN: channel_shadow[channel][index] = data & 32'h0000_FF07;
         CH_THRESHOLD: channel_shadow[channel][index] = clamp_threshold(data, 32);
         default:
@@ -450,6 +452,7 @@ package ppr_model_pkg;
       s.first_row = rows[14:0];
       s.last_row = rows[30:16];
       s.last_column = channel_shadow[channel][CH_RANGE_COL >> 2][5:0];
+      s.row_fast = channel_shadow[channel][CH_RANGE_COL >> 2][8];
       s.background = pattern_word[2:0];
       s.seed = pattern_word[15:8];
       return s;
@@ -504,64 +507,96 @@ package ppr_model_pkg;
       return {1'(pc), 4'(bank), 15'(row)};
     endfunction
 
-    static function void build_stream(int channel, setup_t s, bit retest, logic [19:0] key);
-      int rows;
+    static function void push_step(int channel, bit retest, step_t step);
+      if (retest)
+        retest_stream[channel].push_back(step);
+      else
+        test_stream[channel].push_back(step);
+    endfunction
+
+    static function void push_row_command(int channel, setup_t s, int element, bit retest, logic [19:0] key,
+                                          step_kind_t kind);
+      step_t step;
+      step = '0;
+      step.kind = kind;
+      step.retest = retest;
+      step.element = 3'(element);
+      step.key = key;
+      step.background = s.background;
+      step.seed = s.seed;
+      push_step(channel, retest, step);
+    endfunction
+
+    // Operations of one element at one address. row_end marks the last column of the row.
+    static function void push_operations(int channel, setup_t s, int element, bit retest, logic [19:0] key,
+                                         int column, bit row_end);
       int operations;
       int last_read_operation;
-      int row_index;
-      int column;
-      logic [19:0] row;
       logic [1:0] operation;
       step_t step;
+      operations = int'(s.march[element][3:2]) + 1;
+      last_read_operation = -1;
+      for (int op = 0; op < operations; op++)
+        if (!s.march[element][4 + 2 * op])
+          last_read_operation = op;
+      step = '0;
+      step.kind = STEP_COLUMN;
+      step.retest = retest;
+      step.element = 3'(element);
+      step.key = key;
+      step.column = 6'(column);
+      step.background = s.background;
+      step.seed = s.seed;
+      for (int op = 0; op < operations; op++) begin
+        operation = s.march[element][4 + 2 * op +: 2];
+        step.write = operation[0];
+        step.polarity = operation[1];
+        step.last_read = row_end && op == last_read_operation;
+        push_step(channel, retest, step);
+      end
+    endfunction
+
+    // Column-fast order opens each row once per element, row-fast order every address on its own.
+    static function void build_stream(int channel, setup_t s, bit retest, logic [19:0] key);
+      int rows;
+      int columns;
+      int pass_rows;
+      int addresses;
+      int index;
+      int column;
+      int final_column;
+      bit descending;
+      logic [19:0] row;
       rows = count_rows(s, retest);
       if (rows == 0)
         return;
+      columns = int'(s.last_column) + 1;
+      pass_rows = retest ? 1 : int'(s.last_row) - int'(s.first_row) + 1;
       for (int element = 0; element < 8; element++) begin
         if (!s.march[element][0])
           break;
-        operations = int'(s.march[element][3:2]) + 1;
-        last_read_operation = -1;
-        for (int op = 0; op < operations; op++)
-          if (!s.march[element][4 + 2 * op])
-            last_read_operation = op;
-        for (int visit = 0; visit < rows; visit++) begin
-          row_index = s.march[element][1] ? rows - 1 - visit : visit;
-          row = retest ? key : row_key(s, row_index);
-          step = '0;
-          step.retest = retest;
-          step.element = 3'(element);
-          step.key = row;
-          step.background = s.background;
-          step.seed = s.seed;
-          step.kind = STEP_ACT;
-          if (retest)
-            retest_stream[channel].push_back(step);
-          else
-            test_stream[channel].push_back(step);
-          for (int position = 0; position <= int'(s.last_column); position++) begin
-            column = s.march[element][1] ? int'(s.last_column) - position : position;
-            for (int op = 0; op < operations; op++) begin
-              operation = s.march[element][4 + 2 * op +: 2];
-              step.kind = STEP_COLUMN;
-              step.column = 6'(column);
-              step.write = operation[0];
-              step.polarity = operation[1];
-              step.last_read = (op == last_read_operation) && (position == int'(s.last_column));
-              if (retest)
-                retest_stream[channel].push_back(step);
-              else
-                test_stream[channel].push_back(step);
-            end
+        descending = s.march[element][1];
+        final_column = descending ? 0 : int'(s.last_column);
+        if (s.row_fast) begin
+          addresses = rows * columns;
+          for (int visit = 0; visit < addresses; visit++) begin
+            index = descending ? addresses - 1 - visit : visit;
+            column = (index / pass_rows) % columns;
+            row = retest ? key : row_key(s, (index / (pass_rows * columns)) * pass_rows + index % pass_rows);
+            push_row_command(channel, s, element, retest, row, STEP_ACT);
+            push_operations(channel, s, element, retest, row, column, column == final_column);
+            push_row_command(channel, s, element, retest, row, STEP_PRE);
           end
-          step.kind = STEP_PRE;
-          step.column = '0;
-          step.write = 1'b0;
-          step.polarity = 1'b0;
-          step.last_read = 1'b0;
-          if (retest)
-            retest_stream[channel].push_back(step);
-          else
-            test_stream[channel].push_back(step);
+        end else begin
+          for (int visit = 0; visit < rows; visit++) begin
+            row = retest ? key : row_key(s, descending ? rows - 1 - visit : visit);
+            push_row_command(channel, s, element, retest, row, STEP_ACT);
+            for (int position = 0; position < columns; position++) begin
+              column = descending ? int'(s.last_column) - position : position;
+              push_operations(channel, s, element, retest, row, column, column == final_column);
+            end
+            push_row_command(channel, s, element, retest, row, STEP_PRE);
+          end
         end
       end
     endfunction
@@ -685,6 +720,8 @@ package ppr_model_pkg;
     endfunction
 
     static function void emit(int channel, merge_entry_t entry, bit partial);
+      if (partial)
+        partial_records[channel]++;
       pending_records[channel].push_back(make_record(entry, partial));
     endfunction
 
@@ -966,6 +1003,7 @@ package ppr_model_pkg;
         optional_records[channel].delete();
         channel_cut[channel] = 1'b0;
         records_applied[channel] = 0;
+        partial_records[channel] = 0;
         repair_in_progress[channel] = -1;
         late_expected[channel] = 0;
         tap_unexpected_expected[channel] = 1'b0;
