@@ -372,7 +372,7 @@ with its expected data. A burst with no outstanding read sets
 bit ``dq`` set when any beat of that DQ differs, and its fail count is the number
 of differing bits.
 
-Merge. The merge buffer holds up to ``MERGE_DEPTH`` rows (21 in this build). A
+Merge. The merge buffer holds up to ``MERGE_DEPTH`` rows (20 in this build). A
 burst with no failing bit changes nothing except that the last read of a row
 evicts that row's entry, if it has one. A failing burst whose row is in the
 buffer ORs its mask into the entry and adds its count. A failing burst of a new

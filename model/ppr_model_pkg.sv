@@ -3,7 +3,7 @@ package ppr_model_pkg;
 
   // SIZES
   localparam int CHANNELS = 4;
-  localparam int MERGE_DEPTH = 21;
+  localparam int MERGE_DEPTH = 20;
   localparam int LOG_ENTRIES = 256;
   localparam int SETS = 64;
   localparam int WAYS = 4;

@@ -1,6 +1,6 @@
 // Channel partition: command path, BIST, read tap, merge and record crossing of one HBM3 channel.
 module ppr_channel #(
-  parameter int MERGE_DEPTH = 21
+  parameter int MERGE_DEPTH = 20
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         clk_core,
