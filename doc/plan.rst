@@ -172,10 +172,12 @@ Area
 The average cell area is the Liberty area (RVT) of a typical mix: 18% scan
 flops (SDFHx1, 0.365 um2), 22% inverters and buffers, 36% small NAND, NOR, AOI
 and OAI cells, 8% AND and OR, 8% XOR and XNOR and 2% complex AO and OA cells.
-That gives 0.127 um2, and we plan with 0.13 um2 (est.). Utilization is the cell
-area over the core left beside the macros and their halos, which are 2.16 um
-(8 rows) on every side. Each partition core has a 0.54 um margin to its die
-edge.
+That gives 0.127 um2, and we plan with 0.13 um2 (est.). Utilization is counted
+as sign-off counts it: cells, taps and macros over the core, where the top
+counts each hardened partition as a macro. Macro halos are 2.16 um (8 rows) in
+x at both levels, and in y 2.16 um in the partition and 0.54 um (2 rows) at
+the top, so the strip under the partitions keeps its rows. Each partition core
+has a 0.54 um margin to its die edge.
 
 =====================  ================  =====================  ======
 Item                   Partition         Top                    Basis
@@ -186,18 +188,15 @@ fakeregfile_32x46      6.08 x 16.8 um                           LEF
 fakeregfile_64x64      8.36 x 28.0 um                           LEF
 fakeram7_64x256                          4 x 33.25 x 46.8 um    LEF
 fakeram7_256x32                          8.36 x 42.0 um         LEF
-macros with halos      630 um2           8,270 um2              LEF
 utilization            54%               50%                    target
-area                   5,926 um2 (core)  12,430 um2             est.
 =====================  ================  =====================  ======
 
-Four partitions, the top and three 12 um channels add up to 39,600 um2, a
-345 x 115 um rectangle with 77 x 79 um partitions. That leaves 36 um above the
-partitions, less than the SRAM row alone, so the band sets the outline rather
-than the area sum.
+The band, not the area sum, is the hard constraint. Above the partitions it
+must hold the upright SRAM row (46.8 um plus halos) and a corridor for the
+return bus:
 
 ====================================================  ======
-Height, south to north                                um
+Height, south to north (first plan)                   um
 ====================================================  ======
 south strip (8 rows, 552 port buffers per channel)    2.16
 partitions (core 240 rows and two margins)            65.88
@@ -207,26 +206,28 @@ north strip (4 rows)                                  1.08
 die                                                   136.08
 ====================================================  ======
 
-The width is then 3 x 136.08 = 408.24 um. A partition core 91.58 um wide (212
-times 0.432 um, a common multiple of the site and the M5 pitch) and 64.80 um
-tall holds the cells at 53.9%, so its die is 92.66 x 65.88 um (aspect 0.71),
-and four of them with three channels fill 406.7 um. The top gets the remaining
-31,130 um2, where its cells take about 10% of the room beside the partitions,
-the SRAMs and their halos instead of 50%. We keep 50% as the target density of
-the top's global placement, so its cells gather next to their SRAMs and ports
-and the rest of the band is left to wiring. With 10% more partition cells the
-same arithmetic gives 419 x 140 um. The last column below is filled in from
-the first synthesis, and the outline is derived again from it.
+A die set by the band alone (408 x 136 um) holds the partitions, SRAMs and top
+cells at about 69% of its core. At 50% the core must be about 40% larger, so
+the flow derives the outline from the synthesized areas: the core holds the
+four partition dies, the SRAMs and the top's scan-swapped cells at 50%, the die
+is three times as wide as tall, and the partitions sit in the middle of the
+south edge with 10.37 um channels. The band then has room to spare above the
+SRAM row, which goes to the corridor and the lanes. The partition core is sized
+for 54% by the same count, 0.75 as tall as wide.
 
-=========================  ===================  ====================
-Figure                     Plan (est.)          First synthesis
-=========================  ===================  ====================
-cells per partition        22,000               pending
-top cells                  16,000               pending
-average cell area          0.13 um2             pending
-partition die              92.66 x 65.88 um     pending
-outline                    408.24 x 136.08 um   pending
-=========================  ===================  ====================
+=========================  ===================  =========================
+Figure                     Plan (est.)          First synthesis (run)
+=========================  ===================  =========================
+cells per partition        22,000               22,474 placed (place-3)
+top cells                  16,000               27,180 synthesized
+partition die              92.66 x 65.88 um     96.34 x 72.90 um (place-3)
+outline                    408.24 x 136.08 um   489.46 x 163.08 um (top50)
+top utilization            50%                  49.3% at floorplan (top50)
+=========================  ===================  =========================
+
+The top's own logic is 1.7 times the estimate. Each lane carries 256-bit read,
+bypass and write registers for its fail-row SRAM (about 3,300 cells), the
+return bus has 1,026 flops, and every top port has its own buffer.
 
 North band
 ~~~~~~~~~~

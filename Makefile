@@ -1,0 +1,164 @@
+LEVEL ?= ppr_channel
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = build/$(LEVEL)
+CONFIG = flow/$(LEVEL).cfg.tcl
+FUNC_SDC ?= constraints/$(LEVEL).func.sdc
+SHIFT_SDC ?= constraints/$(LEVEL).shift.sdc
+VIEWS_FROM ?= place
+FLOW_CHECKS ?= fatal
+
+export LEVEL BUILD NUM_THREADS FLOW_HOME FUNC_SDC SHIFT_SDC FLOW_CHECKS VIEWS_FROM
+export TMPDIR = /tmp
+
+OPENROAD = openroad -no_init -no_splash -exit
+YOSYS = yosys -c
+
+PARTITION = ppr_channel
+PARTITION_VIEWS = $(addprefix build/$(PARTITION)/views/$(PARTITION), .lef _ss.lib _ff.lib _tt.lib)
+ifeq ($(LEVEL),$(PARTITION))
+LEVEL_VIEWS =
+else
+LEVEL_VIEWS = $(PARTITION_VIEWS)
+endif
+TIMING = $(FUNC_SDC) $(LEVEL_VIEWS)
+
+# A stage runs again only when the checksum of its scripts, its sections of the
+# level's settings, its input files and the check mode differs from the one
+# stored beside its output. Arguments: stage, output, input files, settings
+# sections, command.
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@sum=$$( { sha256sum $(3); echo $(FLOW_CHECKS); \
+	    awk -v sections='^($(strip $(4)))$$' '/^# [A-Z][A-Z ]*$$/ {on = (substr($$0, 3) ~ sections)} on' $(CONFIG); } \
+	    | sha256sum | cut -c1-64 ); \
+	if [ -f $(2) ] && [ "$$(cat $(BUILD)/$(1).sha256 2>/dev/null)" = "$$sum" ]; then \
+	    echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	    rm -f $(BUILD)/$(1).sha256; \
+	    echo "$(LEVEL) $(1): running"; \
+	    start=$$(date +%s); \
+	    if ( $(5) ) > $(BUILD)/logs/$(1).log 2>&1; then \
+	        echo $$sum > $(BUILD)/$(1).sha256; \
+	        echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        tail -n 40 $(BUILD)/logs/$(1).log; \
+	        echo "$(LEVEL) $(1): failed, see $(BUILD)/logs/$(1).log"; \
+	        exit 1; \
+	    fi; \
+	fi
+endef
+
+COMMON = flow/common.tcl flow/libraries.tcl $(CONFIG)
+
+.PHONY: synth floorplan scan pdn gplace stitch place cts route finish views image \
+	partition-views ci-flow ci ci-function ci-early ci-checks model signoff clean
+
+# FLOW
+synth:
+	$(call stage,synth,$(BUILD)/synth.v,flow/synth.tcl flow/libraries.tcl $(CONFIG) rtl/$(LEVEL).sv \
+	    $(wildcard rtl/*_pkg.sv) $(shell cat $(BUILD)/synth.files 2>/dev/null), \
+	    COMMON|SYNTHESIS,$(YOSYS) flow/synth.tcl)
+
+floorplan: synth $(if $(LEVEL_VIEWS),partition-views)
+	$(call stage,floorplan,$(BUILD)/floorplan.odb,flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl \
+	    $(COMMON) $(BUILD)/synth.v $(LEVEL_VIEWS),COMMON|FLOORPLAN,$(OPENROAD) flow/floorplan.tcl)
+
+scan: floorplan
+	$(call stage,scan,$(BUILD)/scan.odb,flow/scan.tcl $(COMMON) $(BUILD)/floorplan.odb, \
+	    COMMON|SCAN,$(OPENROAD) flow/scan.tcl)
+
+pdn: scan
+	$(call stage,pdn,$(BUILD)/pdn.odb,flow/pdn.tcl $(COMMON) $(BUILD)/scan.odb $(LEVEL_VIEWS), \
+	    COMMON|POWER GRID,$(OPENROAD) flow/pdn.tcl)
+
+gplace: pdn
+	$(call stage,gplace,$(BUILD)/gplace.odb,flow/gplace.tcl $(COMMON) \
+	    $(BUILD)/pdn.odb $(TIMING),COMMON|PLACEMENT,$(OPENROAD) flow/gplace.tcl)
+
+stitch: gplace
+	$(call stage,stitch,$(BUILD)/stitch.odb,flow/stitch.tcl $(COMMON) $(BUILD)/gplace.odb $(TIMING), \
+	    COMMON|SCAN,$(OPENROAD) flow/stitch.tcl)
+
+place: stitch
+	$(call stage,place,$(BUILD)/place.odb,flow/place.tcl $(COMMON) $(BUILD)/stitch.odb $(TIMING), \
+	    COMMON|PLACEMENT,$(OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call stage,cts,$(BUILD)/cts.odb,flow/cts.tcl $(COMMON) $(BUILD)/place.odb $(TIMING) $(SHIFT_SDC), \
+	    COMMON|CLOCK TREE,$(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/route.odb,flow/route.tcl $(COMMON) $(BUILD)/cts.odb $(TIMING) $(SHIFT_SDC), \
+	    COMMON|ROUTING,$(OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call stage,finish,$(BUILD)/final.odb,flow/finish.tcl $(COMMON) $(BUILD)/route.odb $(TIMING), \
+	    COMMON|FINISH,$(OPENROAD) flow/finish.tcl)
+
+# VIEWS
+# The partition's abstract and one timing model per corner, each corner in a
+# session of its own.
+views: $(VIEWS_FROM)
+	$(call stage,views,$(BUILD)/views/$(LEVEL)_tt.lib,flow/views.tcl $(COMMON) $(BUILD)/$(if $(filter finish,$(VIEWS_FROM)),final,$(VIEWS_FROM)).odb \
+	    $(FUNC_SDC),COMMON|VIEWS,$(foreach corner,ss ff tt,CORNER=$(corner) $(OPENROAD) flow/views.tcl &&) true)
+
+partition-views:
+	$(MAKE) views LEVEL=$(PARTITION) FUNC_SDC=constraints/$(PARTITION).func.sdc \
+	    SHIFT_SDC=constraints/$(PARTITION).shift.sdc
+
+# The GUI's save_image writes nothing on this machine, so the picture is drawn
+# by KLayout from the placed DEF.
+PYTHON_EXE ?= python3
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(addprefix $(PLATFORM_LEF)/,fakeram7_64x256.lef fakeram7_256x32.lef fakeregfile_32x46.lef fakeregfile_64x64.lef) \
+	$(if $(LEVEL_VIEWS),$(abspath build/$(PARTITION)/views/$(PARTITION).lef))
+
+image: place
+	$(call stage,image,$(BUILD)/reports/place.png,flow/image.py $(BUILD)/place.def,COMMON, \
+	    DEF_FILE=$(BUILD)/place.def PNG_FILE=$(BUILD)/reports/place.png LEF_FILES="$(IMAGE_LEFS)" \
+	    $(PYTHON_EXE) flow/image.py)
+
+# CHECKS
+ci-flow:
+	$(MAKE) stitch LEVEL=$(PARTITION) FLOW_CHECKS=fatal
+
+# CI
+# Function checks and the partition's flow run side by side. The partition's
+# own configuration repeats the top's bench where it stands, so its mutants
+# are drawn by the top's run.
+SIGNOFF_CORES ?= 6
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-early ci-checks
+
+ci-function:
+	signoff run signoff/dampier_ppr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out build/ci/dampier_ppr
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	    --out build/ci/$(PARTITION)
+
+ci-early:
+	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/stitch.odb --out build/ci/early-$(PARTITION)
+	$(MAKE) synth LEVEL=dampier_ppr
+	signoff run signoff/dampier_ppr.toml --early build/dampier_ppr/synth.v --out build/ci/early-dampier_ppr
+
+ci-checks:
+	scripts/floorplan_check $(PARTITION) build/$(PARTITION)/stitch.odb
+	scripts/xcheck
+	python3 tests/run_check_faults
+
+model:
+	$(MAKE) -C model
+
+signoff:
+	$(MAKE) finish views LEVEL=$(PARTITION) VIEWS_FROM=finish
+	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish
+	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
+	signoff run signoff/dampier_ppr.toml --out build/signoff/dampier_ppr
+
+clean:
+	rm -rf $(BUILD)

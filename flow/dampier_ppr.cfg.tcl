@@ -1,0 +1,47 @@
+# COMMON
+set top_module dampier_ppr
+set clock_period_ps 943
+set macros {fakeram7_64x256 fakeram7_256x32}
+set partitions {ppr_channel}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set macro_halo 2.16
+set macro_halo_y 0.54                           ;# two rows, so the strip under the partitions keeps its rows
+
+# SYNTHESIS
+set synth_blackboxes {ppr_channel}
+set synth_partition_macros {fakeregfile_32x46 fakeregfile_64x64}   ;# parsed with the partition's sources
+set synth_flavors {L}
+
+# FLOORPLAN
+set floorplan_utilization 0.50
+set floorplan_core_margin 1.296               ;# on the M5 and site grids
+set floorplan_channel 10.368                   ;# between partitions, at most 12 um
+set floorplan_strip_rows 12                    ;# port buffers and clk_ch muxes under the partitions
+set floorplan_corridor 8.0                     ;# macro-free band for the return bus, at least
+set floorplan_return_columns 4                 ;# registers a row in each return-bus stage
+
+# POWER GRID
+set pdn_pin_layers {M7}
+set pdn_top_layer M7
+set pdn_m7_pitch 10.8
+
+# SCAN
+set scan_chains {
+    8 {clk_core}
+    9 {clk_apb}
+}
+set scan_sync_first_stage {*stage_one*}
+set scan_stripe 5.4
+
+# PLACEMENT
+set place_density 0.55
+set place_flavors {L R}
+set place_repair_timing 1
+set place_max_displacement {80 80}               ;# um in x and y, out of the partitions' shadow
+
+# CLOCK TREE
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_hold_margin 10                         ;# ps
+
+# ROUTING

@@ -1,0 +1,40 @@
+source flow/common.tcl
+open_stage scan ss
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails under the rows, M5 and M6 straps across the core. The top
+# adds M7 straps over everything, partitions included, and those are its pins.
+define_pdn_grid -name core -pins $pdn_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+if {$pdn_top_layer eq "M7"} {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $pdn_m7_pitch -offset 1.0
+    # Default V6 arrays break the cut spacing rule, so the cuts are spread.
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# MACRO GRIDS
+# SRAM supply pins are M4 bars, reached from the M5 straps that cross them.
+define_pdn_grid -name rams -macro -cells $macros -halo [lrepeat 4 $macro_halo] \
+    -orient {R0 MY MX R180}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+foreach partition $partitions {
+    define_pdn_grid -name $partition -macro -cells $partition -orient {R0 MY MX R180}
+    add_pdn_connect -grid $partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen
+check_supplies unplaced
+write_stage pdn

@@ -1,0 +1,42 @@
+# COMMON
+set top_module ppr_channel
+set clock_period_ps 943
+set macros {fakeregfile_32x46 fakeregfile_64x64}
+set partitions {}
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set macro_halo 2.16
+
+# SYNTHESIS
+set synth_blackboxes {}
+set synth_partition_macros {}
+set synth_flavors {L}
+
+# FLOORPLAN
+set floorplan_utilization 0.54
+set floorplan_aspect 0.75                      ;# height over width
+set floorplan_margin {0.432 0.54}             ;# x on the M5 and site grids, y two rows
+
+# POWER GRID
+set pdn_pin_layers {M5 M6}
+set pdn_top_layer M6
+
+# SCAN
+set scan_chains {
+    0 {clk_core clk_core_test}
+    1 {clk_ch}
+}
+set scan_sync_first_stage {*stage_one*}
+set scan_stripe 5.4
+
+# PLACEMENT
+set place_density 0.62
+set place_flavors {L R}
+set place_repair_timing 1
+set place_max_displacement {30 30}               ;# um in x and y
+
+# CLOCK TREE
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_hold_margin 10                         ;# ps, against the flat-timing gap at the top
+
+# ROUTING

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS with 5% OCV and
+the SDC's uncertainty, on ideal clocks before the clock tree. Area is the
+standard-cell area of the level without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``place-1``
+     - ``ppr_channel``, ``MERGE_DEPTH`` 16
+     - placement
+     - +98.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,063
+     - 3,031 (synthesis)
+   * - ``place-2``
+     - ``dampier_ppr``
+     - placement
+     - +10.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 34,870
+     - 9,864 (synthesis)
+   * - ``place-3``
+     - ``ppr_channel``, ``MERGE_DEPTH`` 21
+     - placement
+     - +88.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,474
+     -
+
+Records:
+
+- ``place-1.rst``: the first partition placement and the cell count.
+- ``place-2.rst``: the first top placement, its failures and their fixes.
+- ``size.rst``: how ``MERGE_DEPTH`` was set.
