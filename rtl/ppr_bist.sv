@@ -62,10 +62,17 @@ module ppr_bist #(
   // Reads issued but not yet in the counts when the room flag is used.
   localparam int READS_IN_FLIGHT = 3;
 
+  // Rows that the merge buffer can hold while their records are still due. In
+  // column order a row's reads are contiguous, so at most the row being read
+  // and the one before it.
+  localparam int ROWS_COLUMN_ORDER = 2;
+
   localparam int RECORD_LIMIT = 64 - MERGE_DEPTH - RECORD_PIPELINE - READS_IN_FLIGHT;
+  localparam int RECORD_LIMIT_COLUMN_ORDER = 64 - ROWS_COLUMN_ORDER - RECORD_PIPELINE - READS_IN_FLIGHT;
 
   logic        read_room;
   logic        record_room;
+  logic        order_row_fast;
   logic [7:0]  outstanding;
   logic        read_waiting;
   logic [19:0] key;
@@ -95,10 +102,18 @@ module ppr_bist #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      order_row_fast <= 1'b1;
+    end else if (capture) begin
+      order_row_fast <= row_fast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       record_room <= 1'b0;
       record_stall <= 1'b0;
     end else begin
-      record_room <= outstanding <= 8'(RECORD_LIMIT);
+      record_room <= outstanding <= (order_row_fast ? 8'(RECORD_LIMIT) : 8'(RECORD_LIMIT_COLUMN_ORDER));
       record_stall <= read_waiting;
     end
   end
