@@ -28,7 +28,7 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
        producer is active, and afterwards every queue drains to empty. The
        ``clk_ch`` gate stays open while reads are outstanding or the merge
        buffer holds a row.
-     - ``end_of_test``, ``workload``, model ``fail_row_rmw``
+     - ``thresholds``, ``workload``, model ``fail_row_rmw``
    * - R2
      - serious
      - Host WR and RD held during a fence and replayed afterwards collide with

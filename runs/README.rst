@@ -31,7 +31,7 @@ standard-cell area of the level without taps.
    * - ``place-2``
      - ``dampier_ppr``
      - placement
-     - +10.3
+     - +60.8
      - 0
      - not run
      - not run
@@ -47,6 +47,16 @@ standard-cell area of the level without taps.
      - not run
      - not run
      - 22,474
+     -
+   * - ``place-4``
+     - ``ppr_channel``, ``MERGE_DEPTH`` 20
+     - placement
+     - +76.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,769
      -
 
 Records:

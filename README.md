@@ -21,17 +21,20 @@ stages at the west and east edges.
 ## Status
 
 This is the trial netlist: the whole RTL at full size, its bench, both levels
-placed on the designed floorplan. Clock trees, routing, GDS and a full sign-off
-run are not done yet, so nothing is signed off. Figures below come from commit
-`HEAD` of this README's landing (runs `place-1` and `place-2`).
+placed. Clock trees, routing, GDS and a full sign-off run are not done yet, so
+nothing is signed off. The placement figures come from commit 96e4680 (runs
+`place-4` and `place-2`); the bench figures from the commit that adds this
+sentence. The top's recorded placement (`place-2`) is on the first outline,
+which the band alone set; the flow now derives the outline for 50%, and that
+placement is not recorded yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Placed setup WNS at SS, partition | -47 ps or better | +92.5 ps | `place-1` |
-| Placed setup WNS at SS, top | -47 ps or better | +10.3 ps | `place-2` |
+| Placed setup WNS at SS, partition | -47 ps or better | +76.1 ps | `place-4` |
+| Placed setup WNS at SS, top | -47 ps or better | +60.8 ps | `place-2` |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` |
-| Gated share of `clk_core` registers, return bus aside | 60% or more | see `runs/README.rst` | `scripts/gated_share` |
+| Gated share of `clk_core` registers, return bus aside | 60% or more | 66.9% | `scripts/gated_share` on both synthesized netlists |
 | SLVT share of cells | 25% or less | 0% | `place-1`, `place-2` |
 | Starting utilization, partition | 54% | 54.5% | `scripts/utilization` |
 | Starting utilization, top | 50% | 68.9% (open) | `scripts/utilization` |
@@ -40,8 +43,8 @@ run are not done yet, so nothing is signed off. Figures below come from commit
 | `clk_ch` insertion and skew | 350 ps, 80 ps | not run | |
 | Gate enables on propagated clocks | met | not run | |
 | Static IR drop | 0.8% partition, 1.2% top | not run | |
-| Cells per partition (placed) | about 22,000 | 20,063 at `MERGE_DEPTH` 16 | `place-1` |
-| Top's own cells (placed) | about 16,000 | 34,870 with port and wire buffers | `place-2` |
+| Cells per partition (placed) | about 22,000 | 21,769 at `MERGE_DEPTH` 20 | `place-4` |
+| Top's own cells (placed) | about 16,000 | 34,850 with port and wire buffers | `place-2` |
 
 Open items stand in `signoff/pending`.
 
