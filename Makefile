@@ -123,10 +123,11 @@ image: place
 
 # CHECKS
 ci-flow:
-	$(MAKE) stitch LEVEL=$(PARTITION) FLOW_CHECKS=fatal
+	$(MAKE) place LEVEL=$(PARTITION) FLOW_CHECKS=fatal
 
 # CI
-# Function checks and the partition's flow run side by side. The partition's
+# Function checks and the partition's flow run side by side. The flow goes on
+# to detailed placement, so that the floorplan check sees legal cells. The partition's
 # own configuration repeats the top's bench where it stands, so its mutants
 # are drawn by the top's run.
 SIGNOFF_CORES ?= 6
@@ -142,12 +143,12 @@ ci-function:
 	    --out build/ci/$(PARTITION)
 
 ci-early:
-	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/stitch.odb --out build/ci/early-$(PARTITION)
+	signoff run signoff/$(PARTITION).toml --early build/$(PARTITION)/place.odb --out build/ci/early-$(PARTITION)
 	$(MAKE) synth LEVEL=dampier_ppr
 	signoff run signoff/dampier_ppr.toml --early build/dampier_ppr/synth.v --out build/ci/early-dampier_ppr
 
 ci-checks:
-	scripts/floorplan_check $(PARTITION) build/$(PARTITION)/stitch.odb
+	scripts/floorplan_check $(PARTITION) build/$(PARTITION)/place.odb
 	scripts/xcheck
 	python3 tests/run_check_faults
 
