@@ -31,12 +31,12 @@ standard-cell area of the level without taps.
    * - ``place-2``
      - ``dampier_ppr``
      - placement
-     - +60.8
+     - +71.7
      - 0
      - not run
      - not run
      - not run
-     - 34,870
+     - 34,579
      - 9,864 (synthesis)
    * - ``place-3``
      - ``ppr_channel``, ``MERGE_DEPTH`` 21

@@ -40,15 +40,22 @@ func budget became 100 ps (``doc/budgets.rst``).
 ======================  ==============  ==============
 Figure                  First attempt   Final
 ======================  ==============  ==============
-setup WNS at SS         -106.5 ps       +60.8 ps
+setup WNS at SS         -106.5 ps       +71.7 ps
 setup TNS               -123.5 ps       0
-cells                                   34,850
+cells                                   34,579
 SLVT share                              0%
 utilization (sign-off)                  68.9%
 ======================  ==============  ==============
 
-The 9,954 buffers are port buffers (every top port has its own), the long
-return-bus and host wires, and repair. The utilization misses the 50% target,
+The 9,683 buffers are port buffers (every top port has its own), the long
+return-bus and host wires, and repair. The final die was 419.04 x 139.86 um,
+still set by the partition row. The worst path runs from the
+``gate_analysis`` enable flop to all four lanes across the die (+71.7 ps), so
+that flop may need a copy per lane after the clock tree.
+
+Not done: the top SDC leaves the partitions' reset pins unconstrained, because
+the partition's timing model has no arcs for them, so the top was placed with
+the flow's checks as warnings; it needs a bound on those pins. The utilization misses the 50% target,
 because the band set the die. The floorplan now derives the die for 50% from
 the synthesized areas (``top50`` below). The picture is
 ``dampier_ppr_place.png``.

@@ -22,16 +22,17 @@ stages at the west and east edges.
 
 This is the trial netlist: the whole RTL at full size, its bench, both levels
 placed. Clock trees, routing, GDS and a full sign-off run are not done yet, so
-nothing is signed off. The placement figures come from commit 96e4680 (runs
-`place-4` and `place-2`); the bench figures from the commit that adds this
-sentence. The top's recorded placement (`place-2`) is on the first outline,
-which the band alone set; the flow now derives the outline for 50%, and that
-placement is not recorded yet.
+nothing is signed off. The partition's placement figures come from commit
+96e4680 (run `place-4`), the top's from the flow just before it (run
+`place-2`, on an outline that the partition row set, 419 x 140 um), and the
+bench figures from commit ebf87ea. The flow now derives the top's outline for
+50% starting utilization (489 x 163 um at floorplan); the top's placement on
+it is not recorded yet.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Placed setup WNS at SS, partition | -47 ps or better | +76.1 ps | `place-4` |
-| Placed setup WNS at SS, top | -47 ps or better | +60.8 ps | `place-2` |
+| Placed setup WNS at SS, top | -47 ps or better | +71.7 ps | `place-2` |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` |
 | Gated share of `clk_core` registers, return bus aside | 60% or more | 66.9% | `scripts/gated_share` on both synthesized netlists |
@@ -44,7 +45,7 @@ placement is not recorded yet.
 | Gate enables on propagated clocks | met | not run | |
 | Static IR drop | 0.8% partition, 1.2% top | not run | |
 | Cells per partition (placed) | about 22,000 | 21,769 at `MERGE_DEPTH` 20 | `place-4` |
-| Top's own cells (placed) | about 16,000 | 34,850 with port and wire buffers | `place-2` |
+| Top's own cells (placed) | about 16,000 | 34,579 with port and wire buffers | `place-2` |
 
 Open items stand in `signoff/pending`.
 
