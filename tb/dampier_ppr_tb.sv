@@ -357,10 +357,10 @@ module dampier_ppr_tb;
   endtask
 
   task automatic program_range(int channel, int first_pc, int last_pc, int first_bank, int last_bank, int first_row,
-                               int last_row, int last_column);
+                               int last_row, int last_column, bit row_fast = 1'b0);
     write_channel(channel, CH_RANGE_BANK, {20'b0, 4'(last_bank), 4'(first_bank), 2'b0, 1'(last_pc), 1'(first_pc)});
     write_channel(channel, CH_RANGE_ROW, {1'b0, 15'(last_row), 1'b0, 15'(first_row)});
-    write_channel(channel, CH_RANGE_COL, 32'(last_column));
+    write_channel(channel, CH_RANGE_COL, {23'b0, row_fast, 2'b0, 6'(last_column)});
   endtask
 
   task automatic program_pattern(int channel, int background, int seed);
@@ -639,6 +639,34 @@ module dampier_ppr_tb;
       dq = (index * 5 + int'(key[2:0])) % 32;
       data = ppr_model::pattern(setup.background, setup.seed, key, 6'(column));
       ppr_bench::inject_fault(channel, key, column, beat, dq, !data[32 * beat + dq], soft_fix);
+    end
+  endfunction
+
+  // One stuck bit that fails the reads of the given polarity.
+  function automatic void fault_bit(int channel, logic [19:0] key, int column, int beat, int dq, bit polarity);
+    setup_t setup;
+    logic [255:0] data;
+    setup = ppr_model::setup_of(channel);
+    data = ppr_model::pattern(setup.background, setup.seed, key, 6'(column));
+    ppr_bench::inject_fault(channel, key, column, beat, dq, data[32 * beat + dq] ^ !polarity, 1'b1);
+  endfunction
+
+  // One to three stuck bits at drawn places in each row marked in failing. read1_share of 16 fail r1 reads.
+  function automatic void scatter_faults(int channel, int pc, int bank, int first_row, logic [63:0] failing,
+                                         int last_column, logic [31:0] seed, int read1_share);
+    logic [31:0] state;
+    int bits;
+    state = seed;
+    for (int offset = 0; offset < 64; offset++) begin
+      if (!failing[offset])
+        continue;
+      state = xorshift(state);
+      bits = 1 + int'(state[1:0]) % 3;
+      for (int index = 0; index < bits; index++) begin
+        state = xorshift(state);
+        fault_bit(channel, key_of(pc, bank, first_row + offset), int'(state[7:0]) % (last_column + 1),
+                  int'(state[10:8]), int'(state[15:11]), int'(state[19:16]) < read1_share);
+      end
     end
   endfunction
 
@@ -1018,6 +1046,131 @@ module dampier_ppr_tb;
     check_log("log thresholds 3 and 4");
     check_tables(4'hF, "log thresholds 3 and 4");
     check_gates_idle("log thresholds 3 and 4");
+    row_fast_round();
+  endtask
+
+  // Row-fast order spreads each row over its bank pass, so more failing rows than the merge buffer holds
+  // must give partial records.
+  task automatic row_fast_round();
+    timing_t timing;
+    int rows;
+    logic [63:0] span;
+    rows = MERGE_DEPTH + 6;
+    span = (64'd1 << rows) - 64'd1;
+    timing = ppr_model::short_timing();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      program_timing(channel, timing);
+      program_threshold(channel, 2, 8);
+    end
+    ppr_bench::clear_faults();
+    program_spares(2, 1);
+    clear_table();
+
+    // Ascending and descending elements over one bank
+    program_range(0, 0, 0, 5, 5, 0, rows - 1, 2, 1'b1);
+    program_pattern(0, 1, 8'h00);
+    program_march(0, up1(OP_W0), up2(OP_R0, OP_W1), down2(OP_R1, OP_W0), up1(OP_R0));
+    for (int row = 0; row < rows; row++)
+      if (row != 3 && row != 11)
+        fault_bit(0, key_of(0, 5, row), 0, row % 8, row % 32, 1'b0);
+    scatter_faults(0, 0, 5, 0, span & 64'hFFFF_FFFF_FFEF_F7F7, 2, 32'h1357_2468, 5);
+
+    // Two reads at each address
+    program_range(1, 1, 1, 14, 14, 100, 100 + rows - 1, 1, 1'b1);
+    program_pattern(1, 5, 8'hC3);
+    program_march(1, up1(OP_W0), ppr_model::march_element(1'b0, 3, {2'b0, OP_R1, OP_W1, OP_R0}),
+                  down2(OP_R1, OP_R1));
+    for (int row = 100; row < 100 + rows; row++)
+      if (row != 104 && row != 113) begin
+        fault_bit(1, key_of(1, 14, row), 0, 7 - row % 8, row % 32, row % 3 == 0);
+        fault_bit(1, key_of(1, 14, row), 1, row % 8, 31 - row % 32, row % 2 == 1);
+      end
+    scatter_faults(1, 1, 14, 100, span & 64'hFFFF_FFFF_FED7_7BEF, 1, 32'h2468_ACE1, 8);
+
+    // Every read fails, so one read can give two records while the record FIFO sits at its high threshold.
+    program_threshold(2, 31, 32);
+    program_range(2, 0, 0, 0, 0, 0, rows - 1, 1, 1'b1);
+    program_pattern(2, 0, 8'h00);
+    program_march(2, up1(OP_W0), up1(OP_R0), down1(OP_R0), up1(OP_R0));
+    for (int row = 0; row < rows; row++)
+      ppr_bench::inject_stuck_dq(2, key_of(0, 0, row), 0, 1, row % 32, 1'b1, 1'b1);
+
+    // Descending elements only, over two pseudo channels whose rows share sets
+    program_range(3, 0, 1, 9, 9, 40, 40 + rows - 1, 1, 1'b1);
+    program_pattern(3, 4, 8'h5A);
+    program_march(3, up1(OP_W1), down2(OP_R1, OP_W0), down1(OP_R0));
+    for (int row = 40; row < 40 + rows; row++)
+      if (row != 45)
+        fault_bit(3, key_of(1, 9, row), 1, row % 8, 31 - row % 32, 1'b1);
+    scatter_faults(3, 0, 9, 40, span & 64'h0102_4A91, 1, 32'h0BAD_CAFE, 8);
+    scatter_faults(3, 1, 9, 40, span & 64'hFFFF_FFFF_FFFF_FFDF, 1, 32'h7E57_0001, 4);
+
+    run_tests(4'hF, 60000);
+    ppr_model::commit_all();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      $display("channel %0d: %0d records, %0d partial, in row-fast order", channel, records_applied[channel],
+               partial_records[channel]);
+      if (partial_records[channel] == 0)
+        fail($sformatf("bench: channel %0d row-fast test gave no partial record", channel));
+    end
+    check_tables(4'hF, "row-fast tests");
+    check_counters("row-fast tests");
+
+    // Column-fast order again over the same rows adds to their entries
+    program_range(0, 0, 0, 5, 5, 0, rows - 1, 2);
+    program_march(0, up2(OP_W0, OP_R0), down1(OP_R0));
+    run_tests(4'b0001, 20000);
+    for (int set = 0; set < rows; set += 6)
+      check_set(0, set, "column-fast test after row-fast ones");
+    check_counters("column-fast test after row-fast ones");
+
+    // Every row fails at column 0 and every third at column 1 too, and the pass is long enough for the
+    // evictions to go round every slot, so the number of records depends on which row each eviction takes.
+    rows = 2 * MERGE_DEPTH + 6;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      program_threshold(channel, 31, 32);
+      program_range(channel, 0, 0, 6, 6, 0, rows - 1, 1, 1'b1);
+      program_pattern(channel, 0, 8'h00);
+      program_march(channel, up1(OP_W0), up1(OP_R0), down1(OP_R0));
+      for (int row = 0; row < rows; row++)
+        ppr_bench::inject_stuck_dq(channel, key_of(0, 6, row), 0, row % 3 == channel % 3 ? 1 : 0, 31 - row % 32,
+                                   1'b1, 1'b1);
+    end
+    flooded_tests("row-fast tests under table clears");
+
+    // One read per row in column order, so that every read can give a record and the reserve is smallest
+    timing.trcd = 2;
+    timing.trp = 2;
+    timing.tras = 3;
+    timing.twr = 1;
+    timing.wl = 2;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      program_timing(channel, timing);
+      program_range(channel, 0, 0, 7, 7, 0, 47, 0);
+      program_march(channel, up1(OP_W0), up1(OP_R0), down1(OP_R0));
+      for (int row = 0; row < 48; row++)
+        ppr_bench::inject_stuck_dq(channel, key_of(0, 7, row), 0, 0, row % 32, 1'b1, 1'b1);
+    end
+    flooded_tests("one-column rows under table clears");
+  endtask
+
+  // Table clears one after another hold the records back, so the record path fills and the BIST must wait
+  // for room. The records applied between the clears are lost to the table, so only their number is checked.
+  task automatic flooded_tests(string what);
+    logic [3:0] aborted;
+    longint deadline;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      start_test(channel);
+    deadline = core_cycles + 60000;
+    while (test_stream[0].size() + test_stream[1].size() + test_stream[2].size() + test_stream[3].size() != 0 &&
+           core_cycles < deadline)
+      write_register(REG_CONTROL, {29'b0, 1'b1, 2'b0});
+    wait_tests(4'hF, 60000, aborted);
+    if (aborted != 0)
+      fail($sformatf("%s: tests %04b aborted", what, aborted));
+    ppr_model::commit_all();
+    clear_table();
+    check_counters(what);
   endtask
 
   // RUN: FENCE
@@ -1244,6 +1397,31 @@ module dampier_ppr_tb;
     expect_register(REG_SPARES, 32'hA, 32'hF, "write held by the core reset");
     expect_register(REG_TABLE_INDEX, '0, 32'h3FF, "TABLE_INDEX after the core reset");
     expect_register(REG_TABLE_LOW, '0, '1, "table entry after the core reset");
+
+    // Channel register transfers held by the core reset reach the channel once it is out of reset
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      fork
+        pulse_core_reset(8);
+        begin
+          core_wait(3);
+          apb_access(1'b0, channel_address(channel, CH_TIMING0), '0, data, error, dropped);
+          if (error || dropped || data != 32'h1021_0E0E)
+            fail($sformatf("channel %0d: CH_TIMING0 read held by the core reset returned %08h", channel, data));
+        end
+      join
+      fork
+        pulse_core_reset(8);
+        begin
+          core_wait(3);
+          apb_access(1'b1, channel_address(channel, CH_PATTERN), 32'h0000_A503 + 32'(channel), data, error, dropped);
+          if (error || dropped)
+            fail($sformatf("channel %0d: CH_PATTERN write held by the core reset failed", channel));
+          ppr_model::shadow_write(channel_address(channel, CH_PATTERN), 32'h0000_A503 + 32'(channel));
+        end
+      join
+      expect_register(channel_address(channel, CH_PATTERN), channel_shadow[channel][CH_PATTERN >> 2], 32'hFF07,
+                      "CH_PATTERN write held by the core reset");
+    end
     core_wait(300);
 
     // Unfenced again, with a transfer in the first APB cycle after release, and a host REFA
@@ -1600,6 +1778,7 @@ module dampier_ppr_tb;
       expect_register(channel_address(channel, CH_PPR_TIMING), 32'hC350_03E8, '1, "CH_PPR_TIMING reset value");
       expect_register(channel_address(channel, CH_THRESHOLD), 32'h0802, 32'h3F3F, "CH_THRESHOLD reset value");
       expect_register(channel_address(channel, CH_RECORD_COUNT), '0, 32'hFFFF, "CH_RECORD_COUNT reset value");
+      expect_register(channel_address(channel, CH_RANGE_COL), '0, 32'h100, "CH_RANGE_COL.ROW_FAST reset value");
     end
 
     // Read and write, with the clamps
@@ -1632,7 +1811,8 @@ module dampier_ppr_tb;
     write_check(channel_address(2, CH_PPR_TIMING), 32'h1357_9BDF, '1);
     write_check(channel_address(2, CH_RANGE_BANK), 32'hFFFF_FFFF, 32'hFF3);
     write_check(channel_address(2, CH_RANGE_BANK), 32'h0000_0A52, 32'hFF3);
-    write_check(channel_address(2, CH_RANGE_COL), 32'hFFFF_FFEA, 32'h3F);
+    write_check(channel_address(2, CH_RANGE_COL), 32'hFFFF_FFEA, 32'h13F);
+    write_check(channel_address(2, CH_RANGE_COL), 32'hFFFF_FE15, 32'h13F);
     write_check(channel_address(2, CH_PATTERN), 32'hFFFF_FFFF, 32'hFF07);
     write_check(channel_address(2, CH_THRESHOLD), 32'h0000_0000, 32'h3F3F);
     write_check(channel_address(2, CH_THRESHOLD), 32'h0000_3F3F, 32'h3F3F);

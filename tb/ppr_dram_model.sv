@@ -77,6 +77,7 @@ module ppr_dram_model #(
   longint drain_prea = 0;
   longint last_keeper_refresh = 0;
   longint first_keeper_refresh = 0;
+  int fence_trefi = 0;
   longint prea_gap = 0;
   bit owner_busy = 1'b0;  // the BIST or PPR sequencer used the bus since the last REFA
   longint cut_time = 0;
@@ -197,6 +198,7 @@ module ppr_dram_model #(
           fence = FENCE_OWNED;
           owner_busy = 1'b0;
           first_keeper_refresh = now;
+          fence_trefi = programmed.trefi;
           fence_refreshes = 0;
           last_keeper_refresh = now;
           overdue_reported = 1'b0;
@@ -255,13 +257,23 @@ module ppr_dram_model #(
     return ppr_model::bist_step(CHANNEL, kind, key, column, write);
   endfunction
 
-  // The keeper must own the bus once a refresh is due and every bank is closed.
+  // The keeper must own the bus once a refresh is due and every bank is closed. Refreshes fall due at a fixed
+  // cadence from the first REFA of the fence, so an owner that held the bus past one due point does not move
+  // the next.
   function automatic void owner_start_check(string name);
     timing_t programmed;
+    longint due;
     programmed = ppr_model::register_timing(CHANNEL);
-    if (fence == FENCE_OWNED)
+    if (fence == FENCE_OWNED) begin
       check(now <= last_keeper_refresh + programmed.trefi + 4,
             $sformatf("%s %0d cycles after the last REFA with tREFI %0d", name, now - last_keeper_refresh, programmed.trefi));
+      if (programmed.trefi == fence_trefi && fence_trefi > 0) begin
+        due = first_keeper_refresh + (now - first_keeper_refresh) / fence_trefi * fence_trefi;
+        check(last_keeper_refresh >= due - 4 || now <= due + 4,
+              $sformatf("%s %0d cycles after a refresh fell due (tREFI %0d from the REFA at sample %0d), none issued since",
+                        name, now - due, fence_trefi, first_keeper_refresh));
+      end
+    end
   endfunction
 
   function automatic void do_act(logic [19:0] key, bit block, longint when);
