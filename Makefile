@@ -49,14 +49,14 @@ define stage
 	fi
 endef
 
-COMMON = flow/common.tcl flow/libraries.tcl $(CONFIG)
+COMMON = flow/common.tcl flow/libraries.tcl
 
 .PHONY: synth floorplan scan pdn gplace stitch place cts route finish views image \
-	partition-views ci-flow ci ci-function ci-early ci-checks model signoff clean
+	partition-views scan-shift ci-flow ci ci-function ci-early ci-checks model signoff clean
 
 # FLOW
 synth:
-	$(call stage,synth,$(BUILD)/synth.v,flow/synth.tcl flow/libraries.tcl $(CONFIG) rtl/$(LEVEL).sv \
+	$(call stage,synth,$(BUILD)/synth.v,flow/synth.tcl flow/libraries.tcl rtl/$(LEVEL).sv \
 	    $(wildcard rtl/*_pkg.sv) $(shell cat $(BUILD)/synth.files 2>/dev/null), \
 	    COMMON|SYNTHESIS,$(YOSYS) flow/synth.tcl)
 
@@ -92,9 +92,17 @@ route: cts
 	$(call stage,route,$(BUILD)/route.odb,flow/route.tcl $(COMMON) $(BUILD)/cts.odb $(TIMING) $(SHIFT_SDC), \
 	    COMMON|ROUTING,$(OPENROAD) flow/route.tcl)
 
+# The stream takes the kit's cell layouts and, at the top, the partition's own
+# stream. The register files and SRAMs ship no layout.
+KIT_GDS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+PARTITION_GDS = $(if $(LEVEL_VIEWS),build/$(PARTITION)/final.gds)
+GDS_ENV = LYT_FILE=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt LEF_FILES="$(IMAGE_LEFS)" \
+	DEF_FILE=$(BUILD)/final.def TOP=$(LEVEL) GDS_FILE=$(BUILD)/final.gds GDS_FILES="$(KIT_GDS)" \
+	PARTITION_GDS_FILES="$(PARTITION_GDS)" ALLOW_EMPTY='^fake(ram|regfile)'
+
 finish: route
-	$(call stage,finish,$(BUILD)/final.odb,flow/finish.tcl $(COMMON) $(BUILD)/route.odb $(TIMING), \
-	    COMMON|FINISH,$(OPENROAD) flow/finish.tcl)
+	$(call stage,finish,$(BUILD)/final.gds,flow/finish.tcl flow/gds.py $(COMMON) $(BUILD)/route.odb \
+	    $(TIMING) $(PARTITION_GDS),COMMON|FINISH,$(OPENROAD) flow/finish.tcl && $(GDS_ENV) $(PYTHON_EXE) flow/gds.py)
 
 # VIEWS
 # The partition's abstract and one timing model per corner, each corner in a
@@ -122,6 +130,13 @@ image: place
 	    $(PYTHON_EXE) flow/image.py)
 
 # CHECKS
+# The scan shift simulation reads the placed database by default; at the top it
+# needs the partition's final netlist for the four copies.
+SCAN_SHIFT_FROM ?= place
+
+scan-shift:
+	scripts/scan_shift $(LEVEL) $(BUILD)/$(SCAN_SHIFT_FROM).odb $(if $(LEVEL_VIEWS),--partition build/$(PARTITION)/final.v)
+
 ci-flow:
 	$(MAKE) place LEVEL=$(PARTITION) FLOW_CHECKS=fatal
 
@@ -137,7 +152,7 @@ ci:
 	$(MAKE) ci-early ci-checks
 
 ci-function:
-	signoff run signoff/dampier_ppr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/dampier_ppr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out build/ci/dampier_ppr
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	    --out build/ci/$(PARTITION)

@@ -71,9 +71,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN PORTS
 # Chains 2c and 2c+1 run through partition c on its core and channel clocks. Chain 8 runs through top registers on
-# clk_core, and chain 9 starts on clk_apb and ends on clk_core behind a lockup latch. In this mode nothing outside
-# uses them, so each is only bounded by a cycle of the clock at its end of the chain less 100 ps. The chain ends sit
-# in the partitions, up to 350 um from the west edge, and half a cycle would not cover that wire.
+# clk_core, and chain 9 through the APB registers on clk_apb. In this mode nothing outside uses them, so each is only
+# bounded by a cycle of the clock at its end of the chain less 100 ps. The chain ends sit in the partitions, up to
+# 350 um from the west edge, and half a cycle would not cover that wire.
 foreach channel {0 1 2 3} {
   set core_chain [expr {2 * $channel}]
   set channel_chain [expr {2 * $channel + 1}]
@@ -92,14 +92,22 @@ set_output_delay {*}$core -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[9]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$core -max 100 [get_ports {scan_out[9]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[9]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[9]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[9]}]
 
 # RESETS
 # Resets assert asynchronously into their synchronizers. One core period bounds the wire, and hold has no meaning.
 set reset_inputs [get_ports {rst_core_n rst_ch*_n rst_apb_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+# The partitions' views turn their reset pins into setup checks, which only a clocked arrival constrains. Each port
+# gets a zero delay on the clock of the pins that it reaches, and the bounds here replace that clock's check. The wire
+# from the port to each partition pin gets half of the period, and the partition bounds its own side from the pin.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+foreach channel {0 1 2 3} {
+  set_input_delay 0 -clock clk_ch$channel [get_ports rst_ch${channel}_n]
+}
+set_max_delay 470 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_channel*/rst_core_n u_channel*/rst_ch_n}]
 
 # CROSSINGS
 # The APB bridge hands requests and answers between clk_apb and clk_core as synchronized levels with held data. One

@@ -52,3 +52,8 @@ set_output_delay {*}$scan -min 0 $data_outputs
 set reset_inputs [get_ports {rst_core_n rst_ch*_n rst_apb_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+# The partitions' views turn their reset pins into setup checks, which only a clocked arrival constrains. Each port
+# gets a zero delay on scan_clk, and the bounds here replace its check. The wire from the port to each partition pin
+# gets half of the period, and the partition bounds its own side from the pin.
+set_input_delay 0 -clock scan_clk [get_ports {rst_core_n rst_ch*_n}]
+set_max_delay 470 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_channel*/rst_core_n u_channel*/rst_ch_n}]

@@ -43,5 +43,9 @@ set place_max_displacement {80 80}               ;# um in x and y, out of the pa
 # CLOCK TREE
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_hold_margin 10                         ;# ps
+set cts_hold_buffer_percent 40
+set cts_delay_ports {}
+set cts_delay_cell HB4xp67_ASAP7_75t_R
+set cts_delay_fill_cell BUFx2_ASAP7_75t_R
 
 # ROUTING

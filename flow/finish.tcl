@@ -19,11 +19,9 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, used for both corners.
-define_process_corner -ext_model_index 0 X
+# ASAP7 has one set of extraction rules, so both corners read the same file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {ss ff} {
-    write_spef -corner $corner $build/final.$corner.spef
-}
+write_spef $build/final.ss.spef
+file copy -force $build/final.ss.spef $build/final.ff.spef
 read_spef $build/final.ss.spef
 report_stage finish

@@ -163,8 +163,14 @@ foreach {chain chain_domains} $scan_chains {
         incr index
     }
 
-    # The RTL ties scan_out low until insertion.
+    # The RTL ties scan_out low until insertion. Its tie net keeps the port's
+    # name, which would short it to the chain in a written netlist, so it is
+    # renamed.
+    set tie_net [$output getNet]
     $output disconnect
+    if {$tie_net ne "NULL" && [$tie_net getName] eq [$output getName]} {
+        $tie_net rename "scan_out_tie_$chain"
+    }
     $output connect $previous_net
 
     puts $report [format "Chain %d: %d elements, %d lockup latches, domains %s" \

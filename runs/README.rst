@@ -58,9 +58,31 @@ standard-cell area of the level without taps.
      - not run
      - 21,769
      -
+   * - ``place-5``
+     - ``dampier_ppr``, outline for 50%
+     - placement
+     - +0.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 34,959
+     -
+   * - ``place-6``
+     - ``ppr_channel``, ``MERGE_DEPTH`` 20
+     - placement
+     - +99.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,339
+     -
 
 Records:
 
 - ``place-1.rst``: the first partition placement and the cell count.
 - ``place-2.rst``: the first top placement, its failures and their fixes.
 - ``size.rst``: how ``MERGE_DEPTH`` was set.
+- ``place-5.rst``: the top on the outline derived for 50% starting utilization.
+  ``place-6`` is the partition placed with the same flow, whose abstract it used.

@@ -14,38 +14,35 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after placement](runs/dampier_ppr_place.png)
 
-The top after placement (run `place-2`, see `runs/`): the four partitions along
-the south edge, the fail-row SRAMs upright in the north band, the return-bus
-stages at the west and east edges.
+The top after placement (run `place-5`, see `runs/`): the four partitions along
+the south edge, the fail-row SRAMs upright in the north band, the repair-log
+SRAM at the centre, the return-bus stages at the west and east edges.
 
 ## Status
 
-This is the trial netlist: the whole RTL at full size, its bench, both levels
-placed. Clock trees, routing, GDS and a full sign-off run are not done yet, so
-nothing is signed off. The partition's placement figures come from commit
-96e4680 (run `place-4`), the top's from the flow just before it (run
-`place-2`, on an outline that the partition row set, 419 x 140 um), and the
-bench figures from commit ebf87ea. The flow now derives the top's outline for
-50% starting utilization (489 x 163 um at floorplan); the top's placement on
-it is not recorded yet.
+Both levels are placed on their derived outlines. Clock trees, routing, GDS and
+a full sign-off run are in progress, so nothing is signed off. The placement
+figures below come from runs `place-6` (partition, `MERGE_DEPTH` 20) and
+`place-5` (top), made with the flow of the commit that records them; the bench
+figures come from commit ebf87ea.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Placed setup WNS at SS, partition | -47 ps or better | +76.1 ps | `place-4` |
-| Placed setup WNS at SS, top | -47 ps or better | +71.7 ps | `place-2` |
+| Placed setup WNS at SS, partition | -47 ps or better | +99.0 ps | `place-6` |
+| Placed setup WNS at SS, top | -47 ps or better | +0.5 ps | `place-5` |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` |
 | Gated share of `clk_core` registers, return bus aside | 60% or more | 66.9% | `scripts/gated_share` on both synthesized netlists |
-| SLVT share of cells | 25% or less | 0% | `place-1`, `place-2` |
-| Starting utilization, partition | 54% | 54.5% | `scripts/utilization` |
-| Starting utilization, top | 50% | 68.9% (open) | `scripts/utilization` |
+| SLVT share of cells | 25% or less | 0% | `place-6`, `place-5` |
+| Starting utilization, partition | 54% | 55.0% | `scripts/utilization` on `place-6` |
+| Starting utilization, top | 50% | 50.8% | `scripts/utilization` on `place-5` |
 | Setup and hold at SS and FF, routed | met | not run | |
 | `clk_core` insertion and skew | 600 ps, 100 ps | not run | |
 | `clk_ch` insertion and skew | 350 ps, 80 ps | not run | |
 | Gate enables on propagated clocks | met | not run | |
 | Static IR drop | 0.8% partition, 1.2% top | not run | |
-| Cells per partition (placed) | about 22,000 | 21,769 at `MERGE_DEPTH` 20 | `place-4` |
-| Top's own cells (placed) | about 16,000 | 34,579 with port and wire buffers | `place-2` |
+| Cells per partition (placed) | about 22,000 | 22,339 at `MERGE_DEPTH` 20 | `place-6` |
+| Top's own cells (placed) | about 16,000 | 34,959 with port and wire buffers | `place-5` |
 
 Open items stand in `signoff/pending`.
 
