@@ -51,8 +51,8 @@ endef
 
 COMMON = flow/common.tcl flow/libraries.tcl
 
-.PHONY: synth floorplan scan pdn gplace stitch place cts route finish views image \
-	partition-views scan-shift ci-flow ci ci-function ci-early ci-checks model signoff clean
+.PHONY: synth floorplan scan pdn gplace stitch place cts groute route finish views image \
+	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-early ci-checks model signoff clean
 
 # FLOW
 synth:
@@ -88,8 +88,12 @@ cts: place
 	$(call stage,cts,$(BUILD)/cts.odb,flow/cts.tcl $(COMMON) $(BUILD)/place.odb $(TIMING) $(SHIFT_SDC), \
 	    COMMON|CLOCK TREE,$(OPENROAD) flow/cts.tcl)
 
-route: cts
-	$(call stage,route,$(BUILD)/route.odb,flow/route.tcl $(COMMON) $(BUILD)/cts.odb $(TIMING) $(SHIFT_SDC), \
+groute: cts
+	$(call stage,groute,$(BUILD)/groute.odb,flow/groute.tcl $(COMMON) $(BUILD)/cts.odb $(TIMING), \
+	    COMMON|CLOCK TREE|ROUTING,$(OPENROAD) flow/groute.tcl)
+
+route: groute
+	$(call stage,route,$(BUILD)/route.odb,flow/route.tcl $(COMMON) $(BUILD)/groute.odb $(TIMING), \
 	    COMMON|ROUTING,$(OPENROAD) flow/route.tcl)
 
 # The stream takes the kit's cell layouts and, at the top, the partition's own
@@ -137,6 +141,13 @@ SCAN_SHIFT_FROM ?= place
 scan-shift:
 	scripts/scan_shift $(LEVEL) $(BUILD)/$(SCAN_SHIFT_FROM).odb $(if $(LEVEL_VIEWS),--partition build/$(PARTITION)/final.v)
 
+# Clock table and flat timing read both levels' final netlists and SPEF.
+clock-table:
+	scripts/clock_table --threads 4
+
+flat-timing:
+	scripts/flat_timing --threads 4
+
 ci-flow:
 	$(MAKE) place LEVEL=$(PARTITION) FLOW_CHECKS=fatal
 
@@ -170,11 +181,29 @@ ci-checks:
 model:
 	$(MAKE) -C model
 
+# Every level from a clean checkout to GDS, then the sign-off command and our
+# own checks. A failing step does not stop the others, and the target fails
+# at the end if any did.
+OWN_CHECKS = \
+	"$(MAKE) scan-shift LEVEL=$(PARTITION) SCAN_SHIFT_FROM=final" \
+	"$(MAKE) scan-shift LEVEL=dampier_ppr SCAN_SHIFT_FROM=final" \
+	"$(MAKE) clock-table" \
+	"$(MAKE) flat-timing" \
+	"scripts/gated_share build/dampier_ppr/final.v build/$(PARTITION)/final.v" \
+	"scripts/slvt_share build/dampier_ppr/final.v build/$(PARTITION)/final.v" \
+	"scripts/utilization $(PARTITION) build/$(PARTITION)/final.odb" \
+	"scripts/utilization dampier_ppr build/dampier_ppr/final.odb" \
+	"scripts/floorplan_check $(PARTITION) build/$(PARTITION)/final.odb" \
+	"scripts/floorplan_check dampier_ppr build/dampier_ppr/final.odb"
+
 signoff:
 	$(MAKE) finish views LEVEL=$(PARTITION) VIEWS_FROM=finish
 	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION)
-	signoff run signoff/dampier_ppr.toml --out build/signoff/dampier_ppr
+	failed=0; \
+	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) || failed=1; \
+	signoff run signoff/dampier_ppr.toml --out build/signoff/dampier_ppr || failed=1; \
+	for check in $(OWN_CHECKS); do sh -c "$$check" || failed=1; done; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)

@@ -64,3 +64,11 @@ set_input_delay {*}$scan_channel -min 0 $tap_inputs
 set reset_inputs [get_ports {rst_core_n rst_ch_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# CROSSINGS
+# Only the chains shift in this mode, and each chain stays on one of the two scan clocks. The functional paths between
+# them (Gray pointers and synchronized levels) are bounded as in func mode and need no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks scan_clk_ch]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks scan_clk_ch] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_clk_ch]
+set_false_path -hold -from [get_clocks scan_clk_ch] -to [get_clocks scan_clk]

@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan. Each finding below came with a concrete failing
-case. The plan was fixed as stated, and each row names the bench run or flow
-run that covers the case. A second reading of the plan and the requirements
-gave S1 and S2.
+Each finding below is a fault found in the plan before design work, with a
+concrete failing case. The plan was fixed as stated, and each row names the
+bench run, check or flow run that covers the case. S1 and S2 came from a second
+reading of the plan and the requirements.
 
 Bench runs are named by their ``+test`` plusarg in ``tb/``.
 
@@ -67,14 +66,16 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
      - Chains stay within one domain (partition chain 0 on the core clocks,
        chain 1 on ``clk_ch``), and the partition's ``shift`` SDC gives each
        clock port the top's source latency.
-     - flat ``shift`` timing; own scan shift simulation (not run yet)
+     - ``scripts/scan_shift`` (``make scan-shift``) on both levels;
+       ``scripts/flat_timing`` in ``shift``
    * - R7
      - serious
      - Request flops on an early trunk tap break the 100 ps ``clk_core`` skew
        limit and the port-register window.
      - Request flops and enable synchronizers are on the balanced tree. The
        enable path is budgeted at the cycle less the gate's lead.
-     - clock table at SS and FF; gating checks in sign-off (not run yet)
+     - ``scripts/clock_table`` at SS and FF; sign-off ``slack`` (gating
+       checks) and ``clocks``
    * - R8
      - serious
      - A ``fakeram7_64x256`` turned by 90 degrees puts its M4 pins in a row along
@@ -94,7 +95,7 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
      - An asynchronously asserted force-open term changes ENA while the ICG
        latch is open and cuts a runt pulse.
      - The force-open term is a flop on the gate's ungated clock.
-     - gating checks in sign-off (not run yet)
+     - sign-off ``slack`` (gating checks at every ICG)
    * - R11
      - minor
      - The first outline leaves 17,580 um2 for the top, 53% instead of 50%.

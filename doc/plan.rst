@@ -404,6 +404,34 @@ ps is its root gate (ICGx8DC, 47 ps) and a tree of about 190 ps to some 1,800
 sinks (est.), with 60 ps of the 80 ps skew. This is the tightest clock budget,
 and the first CTS run checks it before the partition is routed.
 
+Read tap hold
+~~~~~~~~~~~~~
+
+The top has no register on ``clk_ch<c>``, so the read tap is timed at the pin:
+its data may arrive at the partition's ``tap_rddata`` pins as early as the
+``clk_ch`` edge at the partition's ``clk_ch`` pin, while the capture registers
+see that edge a whole tree later. Each tap bit therefore carries a chain of
+delay cells in front of its register. The chain is placed at the register, where
+its loads are smallest, and is sized in the clock tree stage from the hold slack
+that one cell gains at each corner.
+
+==================================================  ==========  ==========
+Term (first CTS run)                                SS          FF
+==================================================  ==========  ==========
+hold slack without a chain                          -269 ps     -173 ps
+gain of one HB4xp67 in the chain (hold)             +78 ps      +42 ps
+five HB4xp67, hold slack                            +100 ps     +14 ps
+five HB4xp67, setup slack                           -45 ps
+==================================================  ==========  ==========
+
+Every picosecond of hold bought at FF costs three to four of setup at SS,
+because a delay cell's late delay at SS is about 3.5 times its early delay at
+FF. The window between the two closes at about 150 ps of ``clk_ch``
+insertion at FF. A shorter tree to the tap registers (the root gate next to the
+``clk_ch`` pin, fewer levels below it) is the way to open it; a separate early
+branch for the tap registers would only move the hold miss to the compare
+stage behind them.
+
 Gated share
 -----------
 

@@ -161,6 +161,23 @@ proc check_supplies {{stage placed}} {
     }
 }
 
+# NET NAMES
+# Port buffering can leave a core-side net with a port's name. In a written
+# netlist that name is the port, which would short the buffer, so such nets
+# are renamed.
+proc rename_port_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set bterm [$block findBTerm [$net getName]]
+        if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+            $net rename "[$net getName]_core"
+            incr renamed
+        }
+    }
+    puts "Nets renamed off port names: $renamed"
+}
+
 # REPORTS
 proc report_stage {stage} {
     global build
@@ -173,7 +190,9 @@ proc report_stage {stage} {
     report_design_area >> $file
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    puts [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps" $stage $worst $total]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "%s: worst setup slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" \
+        $stage $worst $total $hold]
     report_design_area
     report_cell_counts $stage
 }

@@ -5,14 +5,21 @@ read_constraints func
 set_propagated_clock [all_clocks]
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# The placer wants fillers of each threshold flavor in the rows.
+set fillers {}
+foreach flavor $place_flavors {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
+rename_port_nets
 write_stage final
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v

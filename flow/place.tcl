@@ -11,9 +11,15 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 buffer_ports -inputs -outputs
 
+# TEST CONTROLS
+# Case analysis makes scan_en and test_mode constants, which repair_design
+# leaves unbuffered, so it is lifted while their trees are built.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
+read_constraints func
 if {$place_repair_timing} {
     repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -setup_margin 0
 }
@@ -27,6 +33,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+rename_port_nets
 check_constraints
 check_supplies
 report_stage place

@@ -27,7 +27,8 @@ if {$source_stage in {cts route finish}} {
     set_propagated_clock [all_clocks]
 }
 if {$source_stage eq "finish"} {
-    read_spef -corner $corner $build/final.$corner.spef
+    # One set of extraction rules serves every corner.
+    read_spef $build/final.ss.spef
 } else {
     estimate_parasitics -placement
 }

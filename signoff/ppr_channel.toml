@@ -129,14 +129,15 @@ load_ff = 4.0
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["armed_reg", "busy_reg", "clock_request_reg", "u_channel_tap.unexpected_toggle_reg",
+from = ["armed_reg", "busy_reg", "channel_clock_request_reg", "u_channel_tap.unexpected_toggle_reg",
         "u_read_address_fifo.pop_gray[*]_reg", "u_read_address_fifo.u_write_sync.data_in[*]_reg",
-        "u_record_fifo.u_write_sync.data_in[*]_reg"]
-reason = "status levels, a toggle and Gray-coded FIFO pointers between clk_core and clk_ch, each into two flops"
+        "u_record_fifo.u_write_sync.data_in[*]_reg", "u_read_address_fifo.core_reset_status_reg",
+        "u_record_fifo.ch_reset_status_reg", "u_record_fifo.core_reset_status_reg"]
+reason = "status levels, the clk_ch enable request, a toggle, FIFO reset status and Gray-coded FIFO pointers between clk_core and clk_ch, each into two flops"
 
 [[crossing]]
 scheme = "reset"
-from = ["ch_reset_level_reg", "core_force_reg", "reset_force_reg", "u_read_address_fifo.ch_reset_status_reg"]
+from = ["ch_reset_level_reg", "core_force_reg", "u_read_address_fifo.ch_reset_status_reg"]
 reason = "a reset of one side carried into the other side's clock through its own two-flop synchronizer"
 
 [[crossing]]
@@ -150,6 +151,12 @@ scheme = "reset"
 modes = ["shift"]
 from = ["rst_core_n", "rst_ch_n"]
 reason = "in shift mode the same reset synchronizers run on scan_clk"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from clk_core to clk_core_test, inserted by the stitch stage"
 
 # SCAN
 [[inserted]]

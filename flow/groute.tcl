@@ -1,0 +1,26 @@
+source flow/common.tcl
+open_stage cts {ss ff}
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set_layers
+set_dont_use_cells $place_flavors
+
+# GLOBAL ROUTE
+# Global routing stops on overflow, so detailed routing never starts on a
+# congested design.
+pin_access
+global_route -congestion_report_file $build/reports/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage groute
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route.incremental.rpt
+estimate_parasitics -global_routing
+report_stage repaired
+write_stage groute

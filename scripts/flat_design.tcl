@@ -1,0 +1,120 @@
+# LIBRARIES
+# Both levels' macros are read, because the partition's netlist takes the place of its timing view.
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/libraries.tcl
+set level_macros {}
+foreach level $levels {
+    source flow/$level.cfg.tcl
+    lappend level_macros {*}$macros
+}
+set macros [lsort -unique $level_macros]
+suppress_msg 1212
+foreach file [concat [liberty_files $corner {L R SL}] [macro_liberty_files]] {
+    read_liberty $file
+}
+
+# NETLISTS
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+link_design $top
+
+# PARASITICS
+# The partition's SPEF is read once for every copy, under the copy's instance path. A stale SPEF names nets that
+# the netlist no longer has, and OpenSTA only warns about those, so the warnings are collected and stop the run.
+foreach {path spef} $parasitics {
+    set options [expr {$path eq "" ? {} : [list -path $path]}]
+    sta::redirect_string_begin
+    set failed [catch {read_spef {*}$options $spef} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        error "reading $spef: $message"
+    }
+    set missing [regexp -all -line -inline {^.*not found.*$} $text]
+    if {[llength $missing]} {
+        error "$spef names [llength $missing] objects that the netlist does not have"
+    }
+}
+
+# A driver without loads has no wire to extract, so it is left out of the count. A net with several drivers is
+# counted apart: the netlist joins there what the SPEF keeps as separate nets.
+proc net_counts {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            return {1 1}
+        }
+        set pin [sta::get_port_pin $port]
+    }
+    set loads 0
+    set drivers 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_load]} {
+            incr loads
+        }
+        if {[$other is_driver]} {
+            incr drivers
+        }
+    }
+    $pins finish
+    return [list $loads $drivers]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+puts -nonewline $text
+set counts {}
+set section ""
+set unannotated 0
+set partial 0
+set joined 0
+foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partly]} {
+        set section [expr {$partly eq "" ? "whole" : "partial"}]
+        dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+        lassign [net_counts $name] loads drivers
+        if {$drivers > 1} {
+            incr joined
+        } elseif {$section eq "partial"} {
+            incr partial
+        } elseif {$loads} {
+            incr unannotated
+        }
+    }
+}
+if {[dict size $counts] != 2} {
+    error "report_parasitic_annotation printed no driver counts"
+}
+puts "ANNOTATION $unannotated $partial $joined"
+
+# CONSTRAINTS
+# Port budgets count from the mean register arrival, so the tree counts as built when the SDC is read.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set failed [catch {read_sdc $sdc} message]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+if {$failed} {
+    error "reading $sdc: $message"
+}
+set unmatched [regexp -all -line -inline {^.*(?:not found|matched no|no matches).*$} $text]
+if {[llength $unmatched]} {
+    error "$sdc names [llength $unmatched] objects that match nothing"
+}
+# Exceptions that end on the partitions' pins belong to the top's own run on the partition views. Flat, those pins are
+# no endpoints, so OpenSTA drops the exceptions, and the dropped pins are listed.
+set dropped {}
+foreach {line pin} [regexp -all -line -inline {^.*'([^']+)' is not a valid (?:start|end)point.*$} $text] {
+    lappend dropped $pin
+}
+if {[llength $dropped]} {
+    puts "NOTE [file tail $sdc] names [llength $dropped] hierarchical pins in exceptions that flat timing drops:\
+        [join [lsort -unique $dropped] {, }]"
+}
+set_propagated_clock [all_clocks]
