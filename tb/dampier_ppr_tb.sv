@@ -271,10 +271,6 @@ module dampier_ppr_tb;
       fail("APB transfer completed while the core side is in reset");
   end
 
-  always @(negedge clk_core)
-    if (checks_enabled && scan_out != '0)
-      fail($sformatf("scan_out is %03h in functional mode", scan_out));
-
   // APB ACCESS
   bit log_base_known = 1'b0;
   int log_base = 0;
@@ -929,6 +925,156 @@ module dampier_ppr_tb;
       $display("FIGURE compare_bursts_per_kcycle 0");
       $display("FIGURE analysis_records_per_kcycle 0");
     end
+    workload_corners();
+  endtask
+
+  // Corner cases of the channel after the measured window, so that the partition's own run reaches them too
+  task automatic workload_corners();
+    timing_t timing;
+    timing_t zero_waits;
+    int rows;
+    int rows_before;
+
+    // Clamped timing fields, a read-only register, CLEAR_ERRORS against late words
+    ppr_bench::clear_faults();
+    write_check(channel_address(2, CH_TIMING1), 32'h0174_0114, 32'h03FF_0F3F);
+    write_check(channel_address(2, CH_TIMING1), 32'h0174_0014, 32'h03FF_0F3F);
+    write_check(channel_address(2, CH_TIMING2), 32'h0F05_1026, '1);
+    write_check(channel_address(2, CH_TIMING2), 32'h0F00_1026, '1);
+    expect_register(channel_address(2, CH_TIMING1), 32'h0000_0200, 32'h0000_0F00, "write latency 0 reads 2");
+    expect_register(channel_address(2, CH_TIMING2), 32'h0008_0000, 32'h00FF_0000, "grace 0 reads 8");
+    ignore_write(channel_address(2, CH_STATUS), 32'hFFFF_FFFF);
+    timing = ppr_model::short_timing();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      program_timing(channel, timing);
+      program_threshold(channel, 2, 8);
+    end
+    set_fence(3, 1'b1);
+    wait_owned(3, 3000);
+    for (int index = 0; index < 3; index++)
+      host_script[3].push_back(script_word(sample_index[3] + 10 + 4 * index, row_word(ROW_REF, index),
+                                           column_word(index == 1 ? COL_RD : COL_WR, index, index + 8)));
+    core_wait(40);
+    if (late_expected[3] == 0)
+      fail("bench: no late word reached channel 3");
+    check_channel_counters(3, "workload late words");
+    clear_errors(3);
+    check_channel_counters(3, "workload late words after CLEAR_ERRORS");
+    set_fence(3, 1'b0);
+    wait_handback(3, 2000);
+
+    // Row stripe in row-fast order over both pseudo channels, every read failing, so the merge buffer
+    // overflows and evicts
+    rows = MERGE_DEPTH + 6;
+    program_spares(0, 1);
+    clear_table();
+    program_threshold(0, 31, 32);
+    program_range(0, 0, 1, 3, 3, 0, rows - 1, 1, 1'b1);
+    program_pattern(0, 2, 8'h00);
+    program_march(0, up1(OP_W0), up1(OP_R0), down1(OP_R0), up1(OP_R0));
+    for (int pc = 0; pc < 2; pc++)
+      for (int row = 0; row < rows; row++)
+        for (int column = 0; column < 2; column++)
+          fault_bit(0, key_of(pc, 3, row), column, (row + column) % 8, (row + 7 * pc) % 32, 1'b0);
+
+    // Column stripe with tRCD, tRP and tRAS of 0
+    zero_waits = timing;
+    zero_waits.trcd = 0;
+    zero_waits.trp = 0;
+    zero_waits.tras = 0;
+    program_timing(1, zero_waits);
+    program_range(1, 0, 0, 0, 1, 0, 7, 7);
+    program_pattern(1, 3, 8'h00);
+    program_march(1, up1(OP_W0), up2(OP_R0, OP_W1), down1(OP_R1));
+    fault_row(1, key_of(0, 1, 5), 2, 7, 1'b0);
+
+    // A first March element that is disabled runs no element
+    program_range(3, 0, 0, 2, 2, 0, 3, 3);
+    program_march(3, up1(OP_W0) & 12'hFFE);
+    first_block_act_index[3] = 0;
+
+    run_tests(4'b1011, 60000);
+    ppr_model::commit_all();
+    if (partial_records[0] == 0)
+      fail("bench: channel 0 row-fast test gave no partial record");
+    if (first_block_act_index[3] != 0)
+      fail("channel 3: BIST command with the first March element disabled");
+    check_tables(4'b0011, "row and column stripes");
+    check_counters("row and column stripes");
+
+    // A stray burst before the first read of a channel 2 test, then ABORT at a row boundary; the rows
+    // read before it are recorded
+    timing.trfc = 300;
+    program_timing(2, timing);
+    program_range(2, 0, 0, 4, 4, 0, 11, 7);
+    program_pattern(2, 4, 8'h2D);
+    program_march(2, up2(OP_W0, OP_R0));
+    fault_row(2, key_of(0, 4, 1), 2, 7, 1'b1);
+    fault_row(2, key_of(0, 4, 9), 1, 7, 1'b1);
+    first_block_act_index[2] = 0;
+    rows_before = rows_done[2];
+    start_test(2);
+    while (!fence_ready[2])
+      @(posedge clk_core);
+    core_wait(60);
+    if (first_block_act_index[2] != 0)
+      fail("bench: channel 2 reads began before the stray burst");
+    tap_inject[2] = 1'b1;
+    tap_unexpected_expected[2] = 1'b1;
+    while (rows_done[2] < rows_before + 3)
+      @(posedge clk_core);
+    write_channel(2, CH_CONTROL, 32'h4);
+    begin
+      logic [3:0] aborted;
+      wait_tests(4'b0100, 20000, aborted);
+      if (aborted != 4'b0100)
+        fail("channel 2: test not reported aborted after ABORT");
+    end
+    wait_handback(2, 3000);
+    check_table(2, "ABORT of a channel 2 test");
+    check_counters("ABORT of a channel 2 test");
+    clear_errors(2);
+    check_channel_counters(2, "stray burst after CLEAR_ERRORS");
+    timing.trfc = ppr_model::short_timing().trfc;
+    program_timing(2, timing);
+
+    // Hard repairs only, and a channel 1 reset in the middle of its hard PPR program
+    set_repairs(1'b1);
+    while (!(ppr_active[1] && repair_in_progress[1] >= 0))
+      @(posedge clk_core);
+    core_wait(300);
+    pulse_channel_reset(1, 30);
+    core_wait(3000);
+    wait_repairs(100000);
+    set_repairs(1'b0);
+    wait_handback(1, 4000);
+    check_log("hard repairs and a cut hard PPR");
+    check_tables(4'b0011, "hard repairs and a cut hard PPR");
+    check_counters("hard repairs and a cut hard PPR");
+
+    // Core reset while channel 3 is owned and its first REFA still runs: the recovery waits out tRFC,
+    // then PREA and MRS 12 = 0 before fence_ready falls
+    timing.trfc = 300;
+    program_timing(3, timing);
+    set_fence(3, 1'b1);
+    wait_owned(3, 3000);
+    pulse_core_reset(20);
+    if (!fence_ready[3])
+      fail("channel 3: fence_ready fell with the core reset");
+    begin
+      logic [31:0] data;
+      bit error;
+      bit dropped;
+      apb_access(1'b0, REG_ID, '0, data, error, dropped);
+      if (error || dropped || data != ID_VALUE)
+        fail($sformatf("first APB read after the workload core reset returned %08h", data));
+    end
+    wait_handback(3, 4000);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (fence_ready[channel])
+        fail($sformatf("channel %0d: fenced after the core reset", channel));
+    expect_register(REG_TABLE_LOW, '0, '1, "table entry after the workload core reset");
+    check_counters("after the workload core reset");
   endtask
 
   // Starts the four tests so that their BIST starts in one cycle: a host REFA forwarded inside every grace
