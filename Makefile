@@ -52,7 +52,7 @@ endef
 COMMON = flow/common.tcl flow/libraries.tcl
 
 .PHONY: synth floorplan scan pdn gplace stitch place cts groute route finish views image \
-	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-early ci-checks model signoff clean
+	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-function-partition ci-early ci-checks model signoff clean
 
 # FLOW
 synth:
@@ -156,16 +156,19 @@ ci-flow:
 # to detailed placement, so that the floorplan check sees legal cells. The partition's
 # own configuration repeats the top's bench where it stands, so its mutants
 # are drawn by the top's run.
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 5
+SIGNOFF_PARTITION_CORES ?= 3
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-function-partition ci-flow
 	$(MAKE) ci-early ci-checks
 
 ci-function:
 	signoff run signoff/dampier_ppr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out build/ci/dampier_ppr
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+
+ci-function-partition:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench -j $(SIGNOFF_PARTITION_CORES) \
 	    --out build/ci/$(PARTITION)
 
 ci-early:
@@ -191,8 +194,8 @@ OWN_CHECKS = \
 	"$(MAKE) flat-timing" \
 	"scripts/gated_share build/dampier_ppr/final.v build/$(PARTITION)/final.v" \
 	"scripts/slvt_share build/dampier_ppr/final.v build/$(PARTITION)/final.v" \
-	"scripts/utilization $(PARTITION) build/$(PARTITION)/final.odb" \
-	"scripts/utilization dampier_ppr build/dampier_ppr/final.odb" \
+	"scripts/utilization $(PARTITION) build/$(PARTITION)/place.odb" \
+	"scripts/utilization dampier_ppr build/dampier_ppr/place.odb" \
 	"scripts/floorplan_check $(PARTITION) build/$(PARTITION)/final.odb" \
 	"scripts/floorplan_check dampier_ppr build/dampier_ppr/final.odb"
 

@@ -79,11 +79,9 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 7,
+    "seconds": 24,
     "instance": "dut.u_channel0",
-    "plusargs": [
-      "+test=workload"
-    ],
+    "plusargs": ["+test=workload", "+test=idle", "+test=thresholds", "+test=fence", "+test=repair", "+test=reset_core", "+test=reset_ch", "+test=reset_apb", "+test=limits", "+test=apb", "+test=control"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -61,7 +61,7 @@ proc nearest_register_net {iterm partners} {
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}$cts_options
 
 foreach pair $macro_clock_pins {
     lassign $pair iterm partners

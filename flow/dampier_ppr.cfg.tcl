@@ -42,8 +42,10 @@ set place_max_displacement {80 80}               ;# um in x and y, out of the pa
 
 # CLOCK TREE
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Smaller clusters and shorter spans keep the leaves of the wide top under 60 um.
+set cts_options {-sink_clustering_size 24 -sink_clustering_max_diameter 60 -distance_between_buffers 80}
 set cts_hold_margin 10                         ;# ps
-set cts_hold_buffer_percent 40
+set cts_hold_buffer_percent 70                 ;# the top's 400 ps of skew (route-3)
 set cts_delay_ports {}
 set cts_delay_cell HB4xp67_ASAP7_75t_R
 set cts_delay_fill_cell BUFx2_ASAP7_75t_R

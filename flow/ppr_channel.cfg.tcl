@@ -37,6 +37,7 @@ set place_max_displacement {30 30}               ;# um in x and y
 
 # CLOCK TREE
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_options {}
 set cts_hold_margin 5                          ;# ps, the gap between flat and block timing
 set cts_hold_buffer_percent 40
 set cts_delay_ports {tap_rddata* tap_rddata_valid}   ;# timed at the pin

@@ -133,6 +133,23 @@ def read_verilog(path):
 
 
 # DATABASE
+def wire_layers(wire):
+    """Layers that a routed wire uses, read with the wire decoder."""
+    import odb
+    layers = set()
+    if wire is None:
+        return layers
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None:
+            layers.add(layer.getName())
+        opcode = decoder.next()
+    return layers
+
+
 def dump_database(path, output):
     """Runs under openroad -python: writes the database's block as a module."""
     import odb
@@ -176,9 +193,8 @@ def dump_database(path, output):
                                     if pin.getBoxes()]]
     die = block.getDieArea()
     core = block.getCoreArea()
-    wires = sorted({box.getTechLayer().getName() for net in block.getNets() if net.getSigType() == "SIGNAL"
-                    for box in ([] if net.getWire() is None else net.getWire().getGeometry(False) or [])
-                    if box.getTechLayer() is not None})
+    wires = sorted({layer for net in block.getNets() if net.getSigType() == "SIGNAL"
+                    for layer in wire_layers(net.getWire())})
     halos = {inst.getName(): [inst.getHalo().xMin() / unit, inst.getHalo().yMin() / unit,
                               inst.getHalo().xMax() / unit, inst.getHalo().yMax() / unit]
              for inst in block.getInsts() if inst.getHalo() is not None}
