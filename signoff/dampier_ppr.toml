@@ -1,5 +1,7 @@
 include = "signoff/dampier_ppr.limits.toml"
 design = "design.json"
+# The top holds four routed partitions in its stream, so its decks run long.
+patience = 3
 
 [files]
 synth = "build/dampier_ppr/synth.v"

@@ -1193,6 +1193,42 @@ module dampier_ppr_tb;
     check_tables(4'hF, "log thresholds 3 and 4");
     check_gates_idle("log thresholds 3 and 4");
     row_fast_round();
+    held_tap_round();
+  endtask
+
+  // One row more than the merge buffer holds, every read failing, and the PHY releasing its bursts back to
+  // back, so that each burst of a later column meets the eviction of its own row in the cycle before.
+  task automatic held_tap_round();
+    timing_t timing;
+    int rows;
+    int partial_before;
+    rows = MERGE_DEPTH + 1;
+    timing = ppr_model::short_timing();
+    timing.trcd = 2;
+    timing.trp = 2;
+    timing.tras = 3;
+    program_timing(0, timing);
+    program_threshold(0, 2, 8);
+    ppr_bench::clear_faults();
+    program_spares(3, 3);
+    clear_table();
+    program_range(0, 0, 0, 11, 11, 0, rows - 1, 2, 1'b1);
+    program_pattern(0, 4, 8'h2C);
+    program_march(0, up1(OP_W0), up1(OP_R0), down2(OP_R0, OP_R0));
+    for (int row = 0; row < rows; row++)
+      for (int column = 0; column < 3; column++)
+        fault_bit(0, key_of(0, 11, row), column, (row + column) % 8, row % 32, 1'b0);
+    ppr_model::commit_all();
+    partial_before = partial_records[0];
+    tap_hold[0] = 40;
+    run_tests(4'b0001, 40000);
+    tap_hold[0] = 0;
+    ppr_model::commit_all();
+    $display("channel 0: %0d partial records with a held tap", partial_records[0] - partial_before);
+    if (partial_records[0] == partial_before)
+      fail("bench: the held-tap test gave no partial record");
+    check_table(0, "row-fast test with a held tap");
+    check_counters("row-fast test with a held tap");
   endtask
 
   // Row-fast order spreads each row over its bank pass, so more failing rows than the merge buffer holds
@@ -1647,6 +1683,7 @@ module dampier_ppr_tb;
     timing_t timing;
     logic [3:0] aborted;
     logic [31:0] status;
+    int rows;
     timing = ppr_model::short_timing();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       program_timing(channel, timing);
@@ -1687,6 +1724,33 @@ module dampier_ppr_tb;
     run_tests(4'b0010, 20000);
     check_table(1, "test after the channel 1 reset");
     check_counters("test after the channel 1 reset");
+
+    // Channel 0 reset while its read-address FIFO holds reads, then a test that must give only its own records
+    timing.rl = 24;
+    program_timing(0, timing);
+    program_march(0, up1(OP_W0), ppr_model::march_element(1'b0, 4, {OP_R0, OP_R0, OP_R0, OP_R0}));
+    program_range(0, 0, 0, 5, 5, 0, 7, 15);
+    for (int row = 0; row < 8; row += 3)
+      fault_row(0, key_of(0, 5, row), 2 + row, 15, 1'b1);
+    rows = rows_done[0];
+    start_test(0);
+    while (rows_done[0] < rows + 11 || between_rows[0])
+      @(posedge clk_core);
+    core_wait(20);
+    pulse_channel_reset(0, 16);
+    wait_tests(4'b0001, 40000, aborted);
+    if (aborted != 4'b0001)
+      fail($sformatf("aborted tests %04b after the channel 0 reset, expected 0001", aborted));
+    wait_handback(0, 4000);
+    resolve_records(0);
+    check_table(0, "channel 0 reset with reads in flight");
+    check_counters("channel 0 reset with reads in flight");
+    program_pattern(0, 5, 8'h3C);
+    run_tests(4'b0001, 20000);
+    check_table(0, "test after the channel 0 reset");
+    check_counters("test after the channel 0 reset");
+    timing.rl = ppr_model::short_timing().rl;
+    program_timing(0, timing);
 
     // Reset of an idle channel whose FIFOs have moved, then a test in the first APB cycle after it
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -2018,26 +2082,31 @@ module dampier_ppr_tb;
     wait_handback(0, 2000);
     expect_register(channel_address(0, CH_STATUS), '0, 32'hFF, "CH_STATUS after hand-back");
 
-    // Test registers are taken at START; GATE_ACTIVITY cleared while a gate runs
-    program_march(1, up1(OP_W0), up2(OP_R0, OP_W1), down1(OP_R1));
-    program_pattern(1, 3, 8'h55);
-    program_range(1, 0, 0, 2, 3, 40, 55, 15);
-    fault_row(1, key_of(0, 3, 44), 2, 15, 1'b1);
-    host_writes_only[1] = 1'b1;
-    start_test(1);
+    // Test registers are taken at START, the pseudo channel range included; GATE_ACTIVITY cleared while a
+    // gate runs
+    for (int channel = 0; channel < 2; channel++) begin
+      program_march(channel, up1(OP_W0), up2(OP_R0, OP_W1), down1(OP_R1));
+      program_pattern(channel, 3, 8'h55);
+      program_range(channel, 0, 0, 2, 3, 40, 55, 15);
+      fault_row(channel, key_of(0, 3, 44), 2, 15, 1'b1);
+      host_writes_only[channel] = 1'b1;
+      start_test(channel);
+    end
     core_wait(600);
-    program_pattern(1, 5, 8'hAA);
-    program_march(1, down1(OP_W1), up1(OP_R1));
-    program_range(1, 0, 0, 0, 0, 0, 1, 3);
+    for (int channel = 0; channel < 2; channel++) begin
+      program_pattern(channel, 5, 8'hAA);
+      program_march(channel, down1(OP_W1), up1(OP_R1));
+      program_range(channel, 1, 1, 0, 0, 0, 1, 3);
+    end
     write_register(REG_GATE_ACTIVITY, GATE_BITS);
     core_wait(50);
-    expect_register(REG_GATE_ACTIVITY, 32'h202, 32'hF2F, "GATE_ACTIVITY cleared during a test of channel 1");
+    expect_register(REG_GATE_ACTIVITY, 32'h303, 32'hF3F, "GATE_ACTIVITY cleared during tests of channels 0 and 1");
     begin
       logic [3:0] aborted;
-      wait_tests(4'b0010, 40000, aborted);
+      wait_tests(4'b0011, 40000, aborted);
     end
-    check_table(1, "test with registers changed after START");
-    check_counters("test with registers changed after START");
+    check_tables(4'b0011, "tests with registers changed after START");
+    check_counters("tests with registers changed after START");
 
     // CLEAR_ERRORS against late commands
     set_fence(3, 1'b1);

@@ -22,6 +22,7 @@ package ppr_bench_pkg;
   bit host_writes_only [CHANNELS];
   bit cancel_allowed [CHANNELS];  // a fence may end before it closes
   bit tap_inject [CHANNELS];  // one burst that no RD asked for
+  int tap_hold [CHANNELS];  // clk_ch cycles a block burst waits before a back-to-back release
 
   // DRAM AND PHY OBSERVATIONS
   bit checks_enabled;
@@ -141,6 +142,7 @@ package ppr_bench_pkg;
         host_writes_only[channel] = 1'b0;
         cancel_allowed[channel] = 1'b0;
       tap_inject[channel] = 1'b0;
+        tap_hold[channel] = 0;
         sample_index[channel] = 0;
         fence_rise_index[channel] = 0;
         fence_fall_time[channel] = 0;

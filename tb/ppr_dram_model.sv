@@ -796,10 +796,19 @@ module ppr_dram_model #(
   end
 
   // PHY READ TAP
+  // A held block burst leaves once it is tap_hold cycles late, and every burst due behind it follows in the
+  // next cycles, as from a PHY read FIFO that drains in bursts. The order of the reads is kept.
+  bit tap_draining = 1'b0;
+
   always @(posedge clk_ch) begin
     burst_t burst;
+    bit send;
     ch_cycle = ch_cycle + 1;
-    if (burst_queue.size() != 0 && burst_queue[0].due <= 64'(ch_cycle)) begin
+    send = burst_queue.size() != 0 && burst_queue[0].due <= 64'(ch_cycle);
+    if (send && burst_queue[0].block && !tap_draining)
+      send = burst_queue[0].due + 64'(tap_hold[CHANNEL]) <= 64'(ch_cycle);
+    tap_draining = send;
+    if (send) begin
       burst = burst_queue.pop_front();
       tap_rddata <= burst.data;
       tap_rddata_valid <= 1'b1;
