@@ -456,5 +456,9 @@ fall to about 64%. The first synthesis gives the real counts.
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. At freeze the outline is derived again from the
-synthesized figures and joins the sign-off limits.
+RTL freeze is not declared yet. The partition's gate-level simulation (run
+``route-2``) found that a channel can leave power-up fenced, because the
+command path keeps a fence through a core reset by reading ``fence_ready``,
+which has no reset. The fix, and the interface line on a core reset that
+overlaps the channel's own reset, come before the freeze. At freeze the outline
+is derived again from the synthesized figures and joins the sign-off limits.

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at SS with 5% OCV and
-the SDC's uncertainty, on ideal clocks before the clock tree. Area is the
+the SDC's uncertainty, on ideal clocks before the clock tree and propagated
+after it; routed figures are the flow's own, on extracted parasitics. Area is the
 standard-cell area of the level without taps.
 
 .. list-table::
@@ -78,6 +79,36 @@ standard-cell area of the level without taps.
      - not run
      - 22,339
      -
+   * - ``route-1``
+     - ``ppr_channel``, first route
+     - GDS
+     - -34.2
+     - -190.4
+     - +1.3
+     - 0
+     - 0
+     - 25,202
+     -
+   * - ``route-2``
+     - ``ppr_channel``, sign-off
+     - GDS, full sign-off
+     - -32.4
+     - -201.4
+     - +1.0
+     - 0
+     - 0
+     - 25,649
+     - 3,768 (cells)
+   * - ``route-3``
+     - ``dampier_ppr`` on ``route-2``
+     - clock tree; global route overflows
+     - -86.6
+     - -3,015
+     - -0.8
+     - 32,124
+     - not run
+     - 49,979
+     -
 
 Records:
 
@@ -86,3 +117,8 @@ Records:
 - ``size.rst``: how ``MERGE_DEPTH`` was set.
 - ``place-5.rst``: the top on the outline derived for 50% starting utilization.
   ``place-6`` is the partition placed with the same flow, whose abstract it used.
+- ``route-1.rst``: the partition's clock tree, routing and GDS, and the read
+  tap's hold.
+- ``route-2.rst``: the partition rebuilt and its first full sign-off run.
+- ``route-3.rst``: the top's clock tree on the routed partition, and its
+  global routing.

@@ -20,11 +20,22 @@ SRAM at the centre, the return-bus stages at the west and east edges.
 
 ## Status
 
-Both levels are placed on their derived outlines. Clock trees, routing, GDS and
-a full sign-off run are in progress, so nothing is signed off. The placement
-figures below come from runs `place-6` (partition, `MERGE_DEPTH` 20) and
-`place-5` (top), made with the flow of the commit that records them; the bench
-figures come from commit ebf87ea.
+Nothing is signed off. The partition is routed, streamed and has had one full
+`signoff run` (run `route-2`): 20 checks pass, and its misses (read-tap setup
+at -32.4 ps, power-up behaviour in gate-level simulation, the RTL proof, IR
+drop, one synchronizer in a scan chain) stand in `signoff/pending` with their
+causes. The top has its clock tree on the routed
+partition (run `route-3`), but the tree builder leaves 417 ps of `clk_core`
+skew, hold repair added 14,000 buffers, and global routing then overflows at
+the west edge where they crowd the return bus. The top is not routed and has
+had no full sign-off run; a designed `clk_core` trunk is the next step. The
+RTL is not frozen: gate-level simulation found a power-up fault in the command
+path that needs an RTL change.
+
+Layout figures come from runs `place-5`, `place-6`, `route-2` and `route-3`,
+made with the flow of commit 0511cfb (the partition's routing with the flow of
+e551f91, whose routing stages 0511cfb repeats unchanged); the bench figures
+from commit 4743f39.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -33,16 +44,22 @@ figures come from commit ebf87ea.
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` |
 | Gated share of `clk_core` registers, return bus aside | 60% or more | 66.9% | `scripts/gated_share` on both synthesized netlists |
-| SLVT share of cells | 25% or less | 0% | `place-6`, `place-5` |
+| SLVT share of cells | 25% or less | 0% | `scripts/slvt_share`, `route-2`, `route-3` |
 | Starting utilization, partition | 54% | 55.0% | `scripts/utilization` on `place-6` |
 | Starting utilization, top | 50% | 50.8% | `scripts/utilization` on `place-5` |
-| Setup and hold at SS and FF, routed | met | not run | |
-| `clk_core` insertion and skew | 600 ps, 100 ps | not run | |
-| `clk_ch` insertion and skew | 350 ps, 80 ps | not run | |
-| Gate enables on propagated clocks | met | not run | |
-| Static IR drop | 0.8% partition, 1.2% top | not run | |
-| Cells per partition (placed) | about 22,000 | 22,339 at `MERGE_DEPTH` 20 | `place-6` |
+| Setup at SS, routed, partition (sign-off) | met | -32.4 ps, read tap (open) | `route-2` |
+| Hold at SS and FF, routed, partition (sign-off) | met | met in func, met in shift | `route-2` |
+| Setup and hold, routed, top | met | not routed | |
+| `clk_core` insertion and skew, flat | 600 ps, 100 ps | 687 ps, 417 ps after the top's tree (open) | `route-3` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 279 to 286 ps, 26 ps through the routed partition (top tree estimated) | `route-2`, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | partition root gate +539 ps setup, +146 ps hold; top gates not routed | `route-2` |
+| Static IR drop | 0.8% partition, 1.2% top | 1.07% partition (open); top not run | `route-2` |
+| Partition power at the workload | | 10.2 mW | `route-2` |
+| Cells per partition (placed) | about 22,000 | 22,780 at `MERGE_DEPTH` 20 | `route-2` placement |
 | Top's own cells (placed) | about 16,000 | 34,959 with port and wire buffers | `place-5` |
+| Coverage, lines and branches | 90% | top 99.1% and 98.4%, partition 99.1% and 98.3% | sign-off `coverage` |
+| Mutants | 85% and 70% (control) | top 28 of 30 and 16 of 20, partition 26 of 30 and 18 of 20 | sign-off `mutants` |
+| Scan shift, every chain | passes | both partition chains and all ten top chains pass | `scripts/scan_shift` |
 
 Open items stand in `signoff/pending`.
 
@@ -60,21 +77,26 @@ Open items stand in `signoff/pending`.
   the locked limits and the open items.
 - `flow/`, `Makefile`: the Yosys and OpenROAD flow, one script per stage.
 - `scripts/`: own checks (gated share, SLVT share, utilization, floorplan and
-  scan, four-state reset check). `tests/`: their bad inputs.
+  scan, four-state reset check, scan shift simulation, clock table, flat
+  timing). `tests/`: their bad inputs, run by `tests/run_check_faults`.
 - `runs/`: the run table, run records and layout pictures.
 
 ## Tools
 
 The build needs the installed tools only: Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, Python 3, KLayout's Python module for the
-pictures, and the machine's `signoff` command, which is the project's
+pictures and the GDS, and the machine's `signoff` command, which is the project's
 sign-off. `make model` also needs Debian's `rumur`. The ASAP7 platform is read
 where it lies in `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
-    make place LEVEL=ppr_channel       # synthesis to placement of the partition
-    make place LEVEL=dampier_ppr       # the top, on the partition's abstract
+    make finish LEVEL=ppr_channel      # synthesis to GDS of the partition
+    make finish LEVEL=dampier_ppr VIEWS_FROM=finish
+                                       # the top, on the routed partition's views
+    make signoff                       # both levels to GDS, sign-off and own checks
+    make scan-shift LEVEL=...          # own scan shift simulation of every chain
+    make clock-table flat-timing       # own clock table and flat timing
     make model                         # Murphi models (outside CI)
 
 The test command, which CI runs through `.ci/run`, is:
