@@ -4,7 +4,8 @@ Design review
 Each finding below is a fault found in the plan before design work, with a
 concrete failing case. The plan was fixed as stated, and each row names the
 bench run, check or flow run that covers the case. S1 and S2 came from a second
-reading of the plan and the requirements.
+reading of the plan and the requirements, and S3 from the partition's first
+gate-level simulation.
 
 Bench runs are named by their ``+test`` plusarg in ``tb/``.
 
@@ -119,3 +120,12 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
      - ``fence_ready`` falls only when ``tRP``, ``tRFC`` and ``tMOD`` have all
        passed and the keeper has stopped (interface, Fence, step 7).
      - ``fence``, model ``fence``
+   * - S3
+     - serious
+     - Power-up from an arbitrary state: ``fence_ready`` has no reset, and the
+       command path's reset keeps a fence when it reads 1, so a channel can
+       leave power-up fenced and run the recovery sequence while host words
+       are dropped.
+     - A core reset that meets the channel's own reset, carried into
+       ``clk_core``, leaves the channel unfenced (interface, Resets).
+     - sign-off ``gatesim`` from all ones and random starts

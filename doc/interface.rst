@@ -570,6 +570,13 @@ Resets
 - Tables, spare counts and the repair log are cleared at release, so the first
   ``TABLE_INDEX`` read after release returns 0.
 
+``rst_core_n`` together with ``rst_ch<c>_n`` (power-up):
+
+- A core reset that meets the channel's own reset, carried into ``clk_core``,
+  in any of its cycles leaves channel c unfenced: ``fence_ready[c]`` is low at
+  release and no recovery sequence is issued, because the DRAM behind the
+  channel is taken to be initialised again.
+
 ``rst_ch<c>_n`` alone:
 
 - The compare, merge buffer and ``clk_ch`` sides of both FIFOs of channel c

@@ -459,6 +459,7 @@ RTL freeze
 RTL freeze is not declared yet. The partition's gate-level simulation (run
 ``route-2``) found that a channel can leave power-up fenced, because the
 command path keeps a fence through a core reset by reading ``fence_ready``,
-which has no reset. The fix, and the interface line on a core reset that
-overlaps the channel's own reset, come before the freeze. At freeze the outline
-is derived again from the synthesized figures and joins the sign-off limits.
+which has no reset. A core reset that meets the channel's own reset now leaves
+the channel unfenced (interface, Resets), and the freeze follows the rebuild of
+both levels on that RTL. At freeze the outline is derived again from the
+synthesized figures and joins the sign-off limits.

@@ -270,6 +270,7 @@ module ppr_channel #(
   ppr_command_path u_command_path (
     .clk            (clk_core),
     .reset          (core_reset),
+    .channel_reset  (ch_reset_carried),
     .host_row       (host_row),
     .host_col       (host_col),
     .dfi_row        (dfi_row),

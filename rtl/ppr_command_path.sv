@@ -2,6 +2,7 @@
 module ppr_command_path (
   input  logic        clk,
   input  logic        reset,
+  input  logic        channel_reset,      // rst_ch_n carried into clk
 
   // PASS-THROUGH
   input  logic [19:0] host_row,
@@ -534,10 +535,12 @@ module ppr_command_path (
 
   // A core reset during a fence keeps the channel fenced and replays the
   // recovery, because the DRAM may hold open rows or PPR mode that the
-  // controller does not know of. Power-up leaves the X state unfenced.
+  // controller does not know of. fence_ready has no defined value at power-up,
+  // so a core reset that meets the channel's own reset, as at power-up, leaves
+  // the channel unfenced.
   always_ff @(posedge clk) begin
     if (reset) begin
-      if (fence_ready) begin
+      if (fence_ready && !channel_reset) begin
         state <= RECOVER_DRAIN;
         host_open <= 1'b0;
         fence_ready <= 1'b1;

@@ -30,7 +30,8 @@ skew, hold repair added 14,000 buffers, and global routing then overflows at
 the west edge where they crowd the return bus. The top is not routed and has
 had no full sign-off run; a designed `clk_core` trunk is the next step. The
 RTL is not frozen: gate-level simulation found a power-up fault in the command
-path that needs an RTL change.
+path, whose fix is in the RTL (design review S3) but not yet in the layout,
+which was built from the RTL of commit 4743f39.
 
 Layout figures come from runs `place-5`, `place-6`, `route-2` and `route-3`,
 made with the flow of commit 0511cfb (the partition's routing with the flow of
