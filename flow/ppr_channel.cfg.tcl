@@ -18,6 +18,7 @@ set floorplan_aspect 0.75                      ;# height over width
 set floorplan_margin {0.432 0.54}             ;# x on the M5 and site grids, y two rows
 
 # POWER GRID
+set pdn_m5_pitch 2.7                          ;# twice the top's, for the register files' drop (route-2)
 set pdn_pin_layers {M5 M6}
 set pdn_top_layer M6
 
@@ -39,9 +40,16 @@ set place_max_displacement {30 30}               ;# um in x and y
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_options {}
 set cts_hold_margin 5                          ;# ps, the gap between flat and block timing
+set cts_hold_delay_cells {}
 set cts_hold_buffer_percent 40
+set cts_balance_clocks {}
+set cts_balance_cell BUFx2_ASAP7_75t_L
+set cts_balance_percentile 0.99
+set cts_balance_tolerance 10                   ;# ps
 set cts_delay_ports {tap_rddata* tap_rddata_valid}   ;# timed at the pin
 set cts_delay_cell HB4xp67_ASAP7_75t_R
+set cts_delay_margin 15                         ;# ps at CTS, for the change to routed parasitics
 set cts_delay_fill_cell BUFx2_ASAP7_75t_R
 
 # ROUTING
+set groute_setup_margin 0

@@ -133,6 +133,30 @@ foreach {chain chain_domains} $scan_chains {
         continue
     }
 
+    # Nor may a first stage launch into a lockup latch, which would be a second
+    # load on it. It trades places with an earlier flop of its domain.
+    for {set index 1} {$index < [llength $elements]} {incr index} {
+        set latch [lindex $elements $index]
+        set before [lindex $elements [expr {$index - 1}]]
+        if {![string match DLL* [[$latch getMaster] getName]]
+            || ![string match $scan_sync_first_stage [$before getName]]} {
+            continue
+        }
+        for {set other [expr {$index - 2}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $elements $other]
+            if {[string match DLL* [[$candidate getMaster] getName]]} {
+                break
+            }
+            if {![string match $scan_sync_first_stage [$candidate getName]]} {
+                lset elements $other $before
+                lset elements [expr {$index - 1}] $candidate
+                [$latch findITerm CLK] disconnect
+                [$latch findITerm CLK] connect [[$candidate findITerm CLK] getNet]
+                break
+            }
+        }
+    }
+
     # No chain may end on the first stage of a synchronizer.
     set last [lindex $elements end]
     if {[string match $scan_sync_first_stage [$last getName]]} {

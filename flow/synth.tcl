@@ -47,10 +47,35 @@ puts $channel [join [lsort -unique $sources] "\n"]
 close $channel
 
 # GENERIC SYNTHESIS
-# Carry chains go to a Kogge-Stone tree instead of the kit's full adders,
-# which are slow at SS.
-synth -flatten -top $top_module -noabc -extra-map +/choices/kogge-stone.v
-opt -purge
+# Yosys's synth script, written out with two changes so that the final netlist
+# pairs with the RTL register by register (the RTL proof, route-2): equal
+# registers stay apart (-keepdc: with no initial value no register may merge)
+# and state machines keep their encoding (no fsm pass). Carry chains go to a
+# Kogge-Stone tree instead of the kit's full adders, which are slow at SS.
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff -keepdc
+yosys opt -keepdc
+yosys wreduce -keepdc
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+yosys memory -nomap
+yosys opt_clean
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
+yosys opt -fast -keepdc
+yosys hierarchy -check
+yosys check
+yosys opt -purge -keepdc
 
 # flop names
 splitnets
@@ -67,7 +92,7 @@ foreach module $synth_blackboxes {
 
 # MAPPING
 dfflibmap -liberty [lindex [lsearch -all -inline $map_liberty *SEQ*] 0] {*}$dont_use_args
-opt
+opt -keepdc
 
 set constraints $build/abc.constr
 set channel [open $constraints w]

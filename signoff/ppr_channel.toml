@@ -137,7 +137,7 @@ reason = "status levels, the clk_ch enable request, a toggle, FIFO reset status 
 
 [[crossing]]
 scheme = "reset"
-from = ["ch_reset_level_reg", "core_force_reg", "u_read_address_fifo.ch_reset_status_reg"]
+from = ["ch_reset_level_reg", "core_reset_level_reg", "u_read_address_fifo.ch_reset_status_reg"]
 reason = "a reset of one side carried into the other side's clock through its own two-flop synchronizer"
 
 [[crossing]]
