@@ -22,6 +22,7 @@ set floorplan_corridor 8.0                     ;# macro-free band for the return
 set floorplan_return_columns 4                 ;# registers a row in each return-bus stage
 
 # POWER GRID
+set pdn_m5_pitch 5.4
 set pdn_pin_layers {M7}
 set pdn_top_layer M7
 set pdn_m7_pitch 10.8
@@ -44,10 +45,17 @@ set place_max_displacement {80 80}               ;# um in x and y, out of the pa
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # Smaller clusters and shorter spans keep the leaves of the wide top under 60 um.
 set cts_options {-sink_clustering_size 24 -sink_clustering_max_diameter 60 -distance_between_buffers 80}
-set cts_hold_margin 10                         ;# ps
-set cts_hold_buffer_percent 70                 ;# the top's 400 ps of skew (route-3)
+set cts_hold_margin 10                         ;# ps: 5 left 7 hold misses of 4 ps in route-6
+set cts_hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set cts_hold_buffer_percent 70
+set cts_balance_clocks {clk_core}
+set cts_balance_cell BUFx2_ASAP7_75t_L
+set cts_balance_percentile 0.99                 ;# the target: the west return-bus column (cts-4)
+set cts_balance_tolerance 10                   ;# ps
 set cts_delay_ports {}
 set cts_delay_cell HB4xp67_ASAP7_75t_R
+set cts_delay_margin 15                         ;# ps at CTS, for the change to routed parasitics
 set cts_delay_fill_cell BUFx2_ASAP7_75t_R
 
 # ROUTING
+set groute_setup_margin 20                       ;# ps: routing took 20 ps from the repaired paths in route-6

@@ -16,7 +16,7 @@ report_stage groute
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 global_route -start_incremental
 detailed_placement

@@ -117,4 +117,35 @@ if {[llength $dropped]} {
     puts "NOTE [file tail $sdc] names [llength $dropped] hierarchical pins in exceptions that flat timing drops:\
         [join [lsort -unique $dropped] {, }]"
 }
+# PARTITION CROSSINGS
+# Each partition's own constraints bound its crossings between the core and channel clocks by one period and take
+# hold off them (ppr_channel.func.sdc and ppr_channel.shift.sdc, CROSSINGS). Flat, a copy's channel clock is the top's
+# clk_ch<c> in func mode, and in shift mode scan_clk through the copy's channel clock mux, where it gets a clock of its
+# own as the partition's scan_clk_ch; the same exceptions then stand between those clocks and the core clocks.
+if {[llength $levels] > 1} {
+    set mode [lindex [split [file tail $sdc] .] end-1]
+    set applied 0
+    foreach copy {0 1 2 3} {
+        if {$mode eq "func"} {
+            set core [get_clocks -quiet clk_core]
+            set channel [get_clocks -quiet clk_ch$copy]
+        } else {
+            set mux [get_pins -quiet u_top_clocks.u_mux_ch$copy.u_mux/Y]
+            if {[llength $mux]} {
+                create_generated_clock -name scan_clk_ch$copy -source [get_ports scan_clk] -divide_by 1 $mux
+            }
+            set core [get_clocks -quiet scan_clk]
+            set channel [get_clocks -quiet scan_clk_ch$copy]
+        }
+        if {![llength $core] || ![llength $channel]} {
+            continue
+        }
+        incr applied
+        set_max_delay 943 -ignore_clock_latency -from $core -to $channel
+        set_max_delay 943 -ignore_clock_latency -from $channel -to $core
+        set_false_path -hold -from $core -to $channel
+        set_false_path -hold -from $channel -to $core
+    }
+    puts "NOTE the partitions' crossing exceptions stand between the core clock and $applied copies' channel clocks ($mode)"
+}
 set_propagated_clock [all_clocks]

@@ -66,6 +66,12 @@ output_ns = [0.0, 2.0]
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ch*_n"]
+to = ["u_channel*.rst_core_n", "u_channel*.rst_ch_n"]
+reason = "the partitions' reset pins: each partition releases its resets through a synchronizer per clock, which its own sign-off checks (ppr_channel, reset entries)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["apb_request_reg", "core_ack_reg"]
 reason = "the APB bridge's request and acknowledge levels, each into two flops"
@@ -86,6 +92,12 @@ scheme = "reset"
 modes = ["shift"]
 from = ["rst_core_n", "rst_apb_n"]
 reason = "in shift mode the same reset synchronizers run on scan_clk"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB byte-address bits: the registers are word-addressed, so the interface ignores address bits 1 and 0"
 
 # SCAN
 [[inserted]]
