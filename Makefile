@@ -85,7 +85,7 @@ place: stitch
 	    COMMON|PLACEMENT,$(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,$(BUILD)/cts.odb,flow/cts.tcl flow/balance.tcl $(COMMON) $(BUILD)/place.odb $(TIMING) $(SHIFT_SDC), \
+	$(call stage,cts,$(BUILD)/cts.odb,flow/cts.tcl flow/balance.tcl $(COMMON) $(BUILD)/place.odb $(TIMING), \
 	    COMMON|CLOCK TREE,$(OPENROAD) flow/cts.tcl)
 
 groute: cts

@@ -36,6 +36,8 @@ set_load 4 [all_outputs]
 # input, so the functional paths between the two trees carry nothing in this mode and hold has no meaning on them.
 create_generated_clock -name scan_clk_apb -source [get_ports scan_clk] -divide_by 1 \
   [get_pins u_top_clocks.u_mux_apb.u_mux/Y]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk_apb]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk_apb]
 # No chain and no captured path runs from the APB tree to the core tree in this mode.
 set_false_path -hold -from [get_clocks scan_clk_apb] -to [get_clocks scan_clk]
 # No chain and no captured path runs from the core tree to the APB tree in this mode.
@@ -71,11 +73,6 @@ set_output_delay {*}$scan -min 0 $data_outputs
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$apb -max 2000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
-# The data inputs reach only D pins and clock-gate enables. With scan_en at 1 every flop takes its scan input, and
-# with test_mode at 1 every gate is held open, so in this mode nothing that they reach is captured or gated: their
-# hold has no meaning here (route-6 found 26 ps on the host inputs, against the scan clock's mean arrival). Scan
-# inputs are not among them.
-set_false_path -hold -from [concat $data_inputs $apb_inputs]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
