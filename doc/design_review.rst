@@ -4,8 +4,9 @@ Design review
 Each finding below is a fault found in the plan before design work, with a
 concrete failing case. The plan was fixed as stated, and each row names the
 bench run, check or flow run that covers the case. S1 and S2 came from a second
-reading of the plan and the requirements, and S3 from the partition's first
-gate-level simulation.
+reading of the plan and the requirements, S3 from the partition's first
+gate-level simulation, and S4 from the first flat timing of both levels; S4 is
+open.
 
 Bench runs are named by their ``+test`` plusarg in ``tb/``.
 
@@ -129,3 +130,17 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
      - A core reset that meets the channel's own reset, carried into
        ``clk_core``, leaves the channel unfenced (interface, Resets).
      - sign-off ``gatesim`` from all ones and random starts
+   * - S4
+     - serious
+     - The read tap's budget (330 ps) counts from the mean arrival of the
+       ``clk_ch`` registers, which sit in the partition, about 280 ps after the
+       port edge at SS. The partition's constraints count its tap from the
+       edge at its ``clk_ch`` pin, so its hold delay chains (four to five
+       ``HB4xp67`` a bit) make every tap bit miss setup by up to 206 ps flat,
+       while the top's run on the partition's views, which sees no register
+       of that clock, passes.
+     - Open: the partition's tap budget counts from its registers' mean
+       arrival (the top's budget less the wire to the pin), which needs no
+       delay chain, and the top's tap budget adds the partition's insertion
+       as its view states it. Both levels are rebuilt after the change.
+     - ``scripts/flat_timing`` (fails, ``route-6``)

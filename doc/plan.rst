@@ -456,10 +456,14 @@ fall to about 64%. The first synthesis gives the real counts.
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. The partition's gate-level simulation (run
-``route-2``) found that a channel can leave power-up fenced, because the
-command path keeps a fence through a core reset by reading ``fence_ready``,
-which has no reset. A core reset that meets the channel's own reset now leaves
-the channel unfenced (interface, Resets), and the freeze follows the rebuild of
-both levels on that RTL. At freeze the outline is derived again from the
-synthesized figures and joins the sign-off limits.
+The RTL is frozen at commit 458bc8a. The partition's gate-level simulation
+(run ``route-2``) had found that a channel can leave power-up fenced, because
+the command path kept a fence through a core reset by reading ``fence_ready``,
+which has no reset; since 458bc8a a core reset that meets the channel's own
+reset leaves the channel unfenced (interface, Resets). Both levels were then
+rebuilt on that RTL (runs ``route-5`` and ``route-7``), and the partition's
+gate-level simulation passes from zeros, all ones and three random starts.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The outline derived from the synthesized figures at the freeze
+(54% in the partition, 50% at the top) is given in the README, for the
+sign-off limits.

@@ -109,6 +109,46 @@ standard-cell area of the level without taps.
      - not run
      - 49,979
      -
+   * - ``cts-4``
+     - ``dampier_ppr`` on ``route-3``'s placement, trials
+     - clock tree and hold repair
+     - -222.0 (no setup repair)
+     -
+     - +5.0 (delay cells)
+     - not run
+     - not run
+     -
+     -
+   * - ``route-5``
+     - ``ppr_channel`` on the RTL of 458bc8a, sign-off
+     - GDS, full sign-off
+     - +7.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 25,221
+     - 3,796 (cells)
+   * - ``route-6``
+     - ``dampier_ppr`` on ``route-5``, sign-off
+     - GDS, full sign-off (stopped after the RTL proof)
+     - -19.7
+     - -56.8
+     - -5.7
+     - 0
+     - 0
+     - 42,923
+     - 40,355 (with macros)
+   * - ``route-7``
+     - ``dampier_ppr`` on ``route-5``, from the clock tree, sign-off
+     - GDS, full sign-off
+     - -18.4
+     - -55.1
+     - -2.3
+     - 0
+     - 0
+     - 43,953
+     - 40,459 (with macros)
 
 Records:
 
@@ -122,3 +162,10 @@ Records:
 - ``route-2.rst``: the partition rebuilt and its first full sign-off run.
 - ``route-3.rst``: the top's clock tree on the routed partition, and its
   global routing.
+- ``cts-4.rst``: trials of the top's clock tree: branch balancing and hold
+  repair with delay cells.
+- ``route-5.rst``: the partition rebuilt on the fixed RTL and signed off.
+- ``route-6.rst``: the top routed and streamed, its first full sign-off run,
+  and the first flat timing and clock table.
+- ``route-7.rst``: the top rebuilt from its clock tree, its full sign-off
+  run, flat timing and the flat clock table.
