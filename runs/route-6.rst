@@ -79,15 +79,18 @@ and the causes and fixes, all in the next run (``route-7``):
   the core registers' mean arrival. The shift constraints now give the APB
   tree a clock of its own behind its mux, with the APB ports and chain 9
   counted from it; no chain crosses between the two and no flop takes D in
-  shift, so hold between them has no meaning. The data inputs, which reach
-  only D pins and gate enables, keep setup and lose hold in shift (26 ps on
-  the host inputs, from the same mean-arrival offset).
+  shift, so hold between them has no meaning. Cutting the data inputs'
+  hold in shift as well (26 ps short on the host inputs here) was tried and
+  taken back: sign-off allows that only for an asynchronous input, as the
+  early run in CI showed. With the hold margin at 10 ps, the host inputs meet
+  hold in shift in ``route-7``.
 - Setup: detailed routing took 20 ps from paths that global routing's repair
   had left at zero; repair at global routing keeps 20 ps now. Hold at FF:
   the margin goes back to 10 ps.
 
 Checked on this run's database before the next one: the new shift
-constraints leave hold at -13.4 ps at FF on two scan inputs only.
+constraints, with the data inputs' hold cut as then written, left hold at
+-13.4 ps at FF on two scan inputs only.
 
 Own checks on this run
 ----------------------
