@@ -73,17 +73,16 @@ set_output_delay {*}$core -max 430 $dfi_outputs
 set_output_delay {*}$core -min 0 $dfi_outputs
 
 # SOUTH: READ TAP
-# The top has no register on clk_ch, so it times the tap from the edge at its clk_ch port, and the partition times it
-# from the edge at its own clk_ch pin. The top's mux and the tap buffer take about the same time, so the budget is
-# the top's one plus its port buffer, and the hold check sees the whole channel tree.
+# The top times its tap ports from the mean arrival of the clk_ch registers, which all sit in here, so the budget
+# counts from the same mean. It is the top's one plus its port buffer and the wire to this pin.
+set channel [at_mean_arrival clk_ch]
 set tap_inputs [get_ports {tap_rddata[*] tap_rddata_valid}]
-set_input_delay -clock clk_ch -max 385 $tap_inputs
-set_input_delay -clock clk_ch -min 0 $tap_inputs
+set_input_delay {*}$channel -max 385 $tap_inputs
+set_input_delay {*}$channel -min 0 $tap_inputs
 
 # SCAN PORTS
 # Chain 0 runs on the core clocks and chain 1 on clk_ch. In this mode their ports only need to be timed, so each gets
 # half a cycle of its chain's clock.
-set channel [at_mean_arrival clk_ch]
 set_input_delay {*}$core -max 470 [get_ports {scan_in[0]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[0]}]

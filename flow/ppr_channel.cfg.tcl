@@ -46,10 +46,6 @@ set cts_balance_clocks {}
 set cts_balance_cell BUFx2_ASAP7_75t_L
 set cts_balance_percentile 0.99
 set cts_balance_tolerance 10                   ;# ps
-set cts_delay_ports {tap_rddata* tap_rddata_valid}   ;# timed at the pin
-set cts_delay_cell HB4xp67_ASAP7_75t_R
-set cts_delay_margin 15                         ;# ps at CTS, for the change to routed parasitics
-set cts_delay_fill_cell BUFx2_ASAP7_75t_R
 
 # ROUTING
 set groute_setup_margin 0

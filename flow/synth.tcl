@@ -47,11 +47,14 @@ puts $channel [join [lsort -unique $sources] "\n"]
 close $channel
 
 # GENERIC SYNTHESIS
-# Yosys's synth script, written out with two changes so that the final netlist
-# pairs with the RTL register by register (the RTL proof, route-2): equal
-# registers stay apart (-keepdc: with no initial value no register may merge)
-# and state machines keep their encoding (no fsm pass). Carry chains go to a
-# Kogge-Stone tree instead of the kit's full adders, which are slow at SS.
+# Yosys's synth script, written out with three changes so that the final
+# netlist pairs with the RTL register by register (the RTL proof, route-2):
+# equal registers stay apart (-keepdc: with no initial value no register may
+# merge), state machines keep their encoding (no fsm pass), and register arrays
+# are mapped word by word as written (memory_collect and memory_map only, since
+# widening merged the words of dq_count and renamed its bits, route-5). Carry
+# chains go to a Kogge-Stone tree instead of the kit's full adders, which are
+# slow at SS.
 yosys proc
 yosys check
 yosys flatten
@@ -66,9 +69,7 @@ yosys opt_clean
 yosys alumacc
 yosys share
 yosys opt -keepdc
-yosys memory -nomap
-yosys opt_clean
-yosys opt -fast -full -keepdc
+yosys memory_collect
 yosys memory_map
 yosys opt -full -keepdc
 yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v

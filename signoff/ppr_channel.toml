@@ -101,7 +101,6 @@ output_ns = [0.0, 0.43]
 name = "tap_*"
 modes = ["func"]
 input_ns = [0.0, 0.385]
-against = "pin"
 
 [[timing.port]]
 name = "scan_*"
