@@ -85,7 +85,7 @@ place: stitch
 	    COMMON|PLACEMENT,$(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,$(BUILD)/cts.odb,flow/cts.tcl flow/balance.tcl $(COMMON) $(BUILD)/place.odb $(TIMING), \
+	$(call stage,cts,$(BUILD)/cts.odb,flow/cts.tcl flow/balance.tcl $(if $(LEVEL_VIEWS),flow/trunk.tcl) $(COMMON) $(BUILD)/place.odb $(TIMING), \
 	    COMMON|CLOCK TREE,$(OPENROAD) flow/cts.tcl)
 
 groute: cts

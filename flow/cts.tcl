@@ -41,18 +41,36 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
+# A macro joins the leaf whose buffer is nearest, among the leaves of the
+# registers that shared its net and sit in its own module (route-7 hung lane
+# 2's SRAM on a lane-3 leaf 90 um away).
 proc nearest_register_net {iterm partners} {
     lassign [$iterm getAvgXY] found x y
-    set best ""
+    set module [lindex [split [[$iterm getInst] getName] .] 0]
+    set own {}
     foreach partner $partners {
-        lassign [[$partner getInst] getOrigin] partner_x partner_y
-        set distance [expr {abs($partner_x - $x) + abs($partner_y - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set net [$partner getNet]
+        if {[lindex [split [[$partner getInst] getName] .] 0] eq $module} {
+            lappend own $partner
         }
     }
-    return $net
+    if {[llength $own]} {
+        set partners $own
+    }
+    set best ""
+    foreach partner $partners {
+        set net [$partner getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getOrigin] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set found_net $net
+        }
+    }
+    return $found_net
 }
 
 # CLOCK TREE
@@ -60,12 +78,21 @@ proc nearest_register_net {iterm partners} {
 # platform's average clock wire.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
+set tree_nets {}
+if {$cts_trunk_driver ne ""} {
+    source flow/trunk.tcl
+    set tree_nets [list -clk_nets [build_trunk]]
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
-    -sink_clustering_enable -repair_clock_nets {*}$cts_options
+    -sink_clustering_enable -repair_clock_nets {*}$cts_options {*}$tree_nets
 
 foreach pair $macro_clock_pins {
     lassign $pair iterm partners
     $iterm connect [nearest_register_net $iterm $partners]
+}
+
+if {$cts_trunk_driver ne ""} {
+    reach_leaves [lindex $tree_nets 1]
 }
 
 detailed_placement

@@ -52,6 +52,19 @@ set cts_balance_clocks {clk_core}
 set cts_balance_cell BUFx2_ASAP7_75t_L
 set cts_balance_percentile 0.99                 ;# the target: the west return-bus column (cts-4)
 set cts_balance_tolerance 10                   ;# ps
+set cts_leaf_reach 40                         ;# um from a leaf buffer to its sinks
+set cts_trunk_driver u_top_clocks.u_mux_core.u_mux
+set cts_trunk_buffer BUFx12_ASAP7_75t_L
+set cts_trunk_repeat 50.0                       ;# um between trunk buffers, at most
+set cts_trunk_spine_offset 4.0                  ;# um over the partitions' clk_core pins
+set cts_trunk_analysis_gate u_top_clocks.gate_analysis.u_icg
+set cts_trunk_log_gate u_top_clocks.gate_log.u_icg
+set cts_trunk_test_gates u_top_clocks.gate_test%d.u_icg
+set cts_trunk_other_clocks {u_top_clocks.u_mux_apb.u_mux}
 
 # ROUTING
 set groute_setup_margin 20                       ;# ps: routing took 20 ps from the repaired paths in route-6
+
+# ECO
+set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
+set eco_hold_margin 3                            ;# ps

@@ -46,6 +46,11 @@ set cts_balance_clocks {}
 set cts_balance_cell BUFx2_ASAP7_75t_L
 set cts_balance_percentile 0.99
 set cts_balance_tolerance 10                   ;# ps
+set cts_trunk_driver ""
 
 # ROUTING
 set groute_setup_margin 0
+
+# ECO
+set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
+set eco_hold_margin 3                            ;# ps
