@@ -210,3 +210,4 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+include flow/handoff.mk

@@ -39,6 +39,12 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*"] {
 # The budgets are nominal delays at each corner, so the tree is measured without OCV derates. Each register is
 # taken at its active edge: the falling edge for negative-edge flops and for low-transparent latches.
 unset_timing_derate
+
+proc arrival {pin cell clock} {
+    set edge [expr {[regexp {^(DFFL|SDFL|DLL)} $cell] ? "fall" : "rise"}]
+    expr {[get_property $pin arrival_max_$edge] - [sta::time_sta_ui [$clock time $edge]]}
+}
+
 set arrivals {}
 set skipped {}
 set unclocked {}
@@ -58,9 +64,7 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     set clock [lindex $clocks 0]
-    set edge [expr {[regexp {^(DFFL|SDFL|DLL)} $cell] ? "fall" : "rise"}]
-    set arrival [expr {[get_property $pin arrival_max_$edge] - [sta::time_sta_ui [$clock time $edge]]}]
-    dict lappend arrivals [get_name $clock] $arrival
+    dict lappend arrivals [get_name $clock] [arrival $pin $cell $clock]
 }
 if {[llength $unclocked]} {
     puts "PROBLEM [llength $unclocked] register clock pins see no clock or several, first [lindex $unclocked 0]"
@@ -82,5 +86,56 @@ foreach clock [all_clocks] {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "CLOCK %s %d %.1f %.1f %.1f" $name [llength $values] [tcl::mathfunc::min {*}$values] $mean \
         [tcl::mathfunc::max {*}$values]]
+}
+
+# GATE LEAVES
+# Asked for by scripts/gate_table. The leaves of a gate are the register and macro clock pins reached from its
+# output through buffers and inverters, and any other cell on the way stops the table. A macro's write clock has
+# timing checks only, so all_registers leaves it out, and every macro pin on the tree is taken as a leaf.
+if {[info exists gate_leaves]} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+            dict set sinks [get_full_name $pin] 1
+        }
+    }
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICGx*_ASAP7_75t_*"] {
+        set name [get_full_name $gate]
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] != 1} {
+            puts "PROBLEM the clock pin of $name sees [llength $clocks] clocks"
+            continue
+        }
+        set clock [lindex $clocks 0]
+        set values {}
+        set queue [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+        while {[llength $queue]} {
+            set queue [lassign $queue driver]
+            set pins [$driver connected_pin_iterator]
+            while {[$pins has_next]} {
+                set load [$pins next]
+                if {![$load is_load] || [$load is_hierarchical]} {
+                    continue
+                }
+                set cell [get_property [$load instance] ref_name]
+                if {[dict exists $sinks [get_full_name $load]] || ![string match *_ASAP7_75t_* $cell]} {
+                    lappend values [arrival $load $cell $clock]
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+                    lappend queue {*}[get_pins -of_objects [$load instance] -filter "direction == output"]
+                } else {
+                    puts "PROBLEM $name reaches [get_full_name $load] on $cell, which is no buffer or register"
+                }
+            }
+            $pins finish
+        }
+        if {![llength $values]} {
+            puts "PROBLEM $name reaches no register"
+            continue
+        }
+        puts [format "LEAVES %s %.1f %d %.1f %.1f %.1f" $name [arrival $clock_pin ICG $clock] [llength $values] \
+            [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::max {*}$values]]
+    }
 }
 puts DONE

@@ -10,9 +10,14 @@ ROOT = os.path.dirname(SCRIPTS)
 TOP = "dampier_ppr"
 PARTITION = "ppr_channel"
 COPIES = ["u_channel%d" % index for index in range(4)]
-FIELDS = {"ANNOTATION": [3], "SLACK": [4], "PATH": [6], "CLOCK": [2, 5], "GATE": [5], "PROBLEM": None, "NOTE": None,
+FIELDS = {"ANNOTATION": [3], "SLACK": [4], "PATH": [6], "CLOCK": [2, 5], "GATE": [5], "LEAVES": [6], "PROBLEM": None, "NOTE": None,
           "DONE": [0]}
 TAGGED = re.compile(r"^(%s)\b(.*)$" % "|".join(FIELDS))
+GATES = {
+    TOP: [("", name) for name in ["gate_test0", "gate_test1", "gate_test2", "gate_test3", "gate_analysis",
+                                  "gate_log"]] + [(copy, "u_root_gate") for copy in COPIES],
+    PARTITION: [("", "u_root_gate")],
+}
 
 
 class CheckError(Exception):
@@ -48,6 +53,17 @@ def final_inputs(level, build, corner):
             raise CheckError("%s holds the partition copies %s, not %s"
                              % (netlists[1], " ".join(copies) or "none", " ".join(COPIES)))
     return levels, netlists, parasitics
+
+
+def region_of(instance):
+    """The partition copy that holds a flat instance name, and the name within it."""
+    found = re.match(r"^(u_channel\d+)/(.*)$", instance)
+    return found.groups() if found else ("", instance)
+
+
+def gate_matches(gates, region, name):
+    """The flat gate names that stand for one entry of GATES."""
+    return [gate for gate in gates if region_of(gate)[0] == region and name in re.split(r"[./]", region_of(gate)[1])]
 
 
 def tcl_list(items):
