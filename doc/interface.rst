@@ -405,6 +405,22 @@ merged, and every record has been accepted by the analysis engine. Then
 at the next row boundary. The rows already read are recorded normally, and
 ``TEST_ABORTED`` rises with ``TEST_DONE``.
 
+With ``ROW_FAST`` at 1 a row has its last read of an element only at the end of
+the element's pass over its bank, so the row boundary at which ABORT stops the
+test is the end of that pass. Every row visited has then had its last read, and
+the abort makes no record partial. The stop can therefore come up to one bank
+pass after the write, that is every row and column of the range in one bank,
+each address with its own ACT and PRE.
+
+ABORT acts only on a test started by ``START`` and is ignored while none runs.
+It does not stop a retest. A test that is aborted while it still waits for a
+retest or PPR sequence to end issues no March command.
+
+A retest runs the March program on its row alone, over the columns of
+``CH_RANGE_COL`` and in the order that ``ROW_FAST`` selects. With ``ROW_FAST`` at
+1 it reads the same addresses in the same order as with 0, but opens and closes
+the row for each address.
+
 Analysis and repair
 -------------------
 
@@ -520,29 +536,52 @@ on NetFPGA Platform", section 2.2, applied to its input queue.
    * - Gate
      - Runs while
      - Queue, thresholds
+     - Producer, active while
    * - ``gate_test<c>``
      - a test or retest of channel c runs, the channel is in reset, or channel
        c's records are being moved to the analysis engine
      - channel c's record FIFO, ``CH_THRESHOLD``
+     - channel c's test or retest, until its BIST has issued its last command
+       and every read has been compared and merged
    * - ``gate_analysis``
      - any channel requests it, a record is being applied, repairs are enabled
        and an entry is pending, a repair runs, a table clear or table read is
        pending, or ``clk_core`` is in reset
      - the four record FIFOs, through the channels' requests
+     - as for ``gate_test<c>``
    * - ``gate_log``
-     - a log write or read is pending, or ``clk_core`` is in reset
+     - a log read is pending, or ``clk_core`` is in reset
      - the log write queue (4 entries), ``LOG_THRESHOLD``
+     - the repair scheduler, while ``STATUS.REPAIR_BUSY`` is 1
    * - ``clk_ch<c>`` root gate
      - a test or retest of channel c runs, a read is outstanding, compare or the
        merge buffer holds a burst or row, or either domain is in reset
+     -
      -
 
 ``GATE_STATUS`` and ``GATE_ACTIVITY`` show the enables.
 
 While its producer is active a queue's region starts when the queue reaches the
-high threshold and stops when it falls to the low one. Once the producer is
-done, the queue is drained to empty before the region stops. Thresholds are
-clamped on write: high to 1 through 32 and low to 0 through high minus 1.
+high threshold and stops when it falls to the low one, so it stays stopped while
+the queue holds fewer entries than the high threshold. Once the producer is
+done, any entry starts the region, and the queue is drained to empty before the
+region stops. Thresholds are clamped on write: high to 1 through 32
+(``CH_THRESHOLD``) or 1 through 4 (``LOG_THRESHOLD``), and low to 0 through high
+minus 1.
+
+The same rule holds for the log write queue. A pending log write does not by
+itself start ``gate_log``, so with ``LOG_THRESHOLD`` at 3 and 4 up to three
+entries wait in the queue while repairs go on. At the reset values (low 0,
+high 1) the region runs for every write. A log read is work, and the queued
+writes reach the log before the read, so ``LOG_DATA`` returns every repair
+logged before it.
+
+Each request is a register on ``clk_core``, so an enable follows its queue one
+cycle late. The region starts in the cycle after the queue reaches the high
+threshold and stops in the cycle after it falls to the low one. The log region
+takes one entry in each cycle it runs, so without a new write meanwhile it stops
+with the queue one entry below the low threshold (empty when the low threshold
+is 0).
 
 Resets
 ------
@@ -632,8 +671,7 @@ writes. Fields marked W1 read 0 and act when 1 is written.
      - RW. ``[1:0]`` SOFT (1). ``[3:2]`` HARD (1)
    * - ``0x010``
      - LOG_THRESHOLD
-     - RW. ``[2:0]`` LOW (0). ``[10:8]`` HIGH (1), clamped to 1 through 4, low
-       to 0 through high minus 1
+     - RW. ``[2:0]`` LOW (0). ``[10:8]`` HIGH (1), clamped as above
    * - ``0x014``
      - LOG_COUNT
      - RO. ``[8:0]`` entries written since the last clear, 0 to 256
@@ -737,7 +775,7 @@ partition over its configuration bus. Offsets:
 
 A range with its last value below its first is empty, and a test over it ends
 at once with no command. Register values that the test logic uses are taken at
-START and held for the test.
+START, or when a retest starts, and held until the test or retest ends.
 
 Partition ports
 ---------------
