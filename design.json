@@ -131,7 +131,8 @@
       "+test=reset_apb",
       "+test=limits",
       "+test=apb",
-      "+test=control"
+      "+test=control",
+      "+test=retest_start"
     ],
     "timescale": "1ns/1ps"
   },

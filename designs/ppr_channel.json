@@ -81,7 +81,7 @@
     "data": [],
     "seconds": 24,
     "instance": "dut.u_channel0",
-    "plusargs": ["+test=workload", "+test=idle", "+test=thresholds", "+test=fence", "+test=repair", "+test=reset_core", "+test=reset_ch", "+test=reset_apb", "+test=limits", "+test=apb", "+test=control"],
+    "plusargs": ["+test=workload", "+test=idle", "+test=thresholds", "+test=fence", "+test=repair", "+test=reset_core", "+test=reset_ch", "+test=reset_apb", "+test=limits", "+test=apb", "+test=control", "+test=retest_start"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -483,6 +483,8 @@ module dampier_ppr_tb;
   endtask
 
   // CHECKS
+  localparam int GATE_LOG = 5;  // gate_log in GATE_STATUS and GATE_ACTIVITY
+
   function automatic string entry_text(logic [63:0] entry);
     return $sformatf("valid %0b state %0d pending %0b hard %0b tag %04h mask %08h count %0d retest %0b merged %0d",
                      entry[0], entry[2:1], entry[3], entry[4], entry[18:5], entry[50:19], entry[59:51], entry[60],
@@ -1183,17 +1185,118 @@ module dampier_ppr_tb;
     threshold_round(2, 8, 12, 3, "thresholds 2 and 8");
     threshold_round(2, 8, 6, 0, "thresholds 2 and 8, no failing row");
 
-    // Log queue below its high threshold
-    write_register(REG_LOG_THRESHOLD, 32'h0000_0403);
-    set_repairs(1'b1);
-    core_wait(1000);
-    wait_repairs(200000);
-    set_repairs(1'b0);
-    check_log("log thresholds 3 and 4");
+    // Log queue against both log thresholds while repairs go on
+    timing = ppr_model::short_timing();
+    timing.tpgm_soft = 1000;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      timing.wl = 5 + 3 * channel;
+      program_timing(channel, timing);
+    end
+    log_gate_round(3, 4, "log thresholds 3 and 4");
     check_tables(4'hF, "log thresholds 3 and 4");
-    check_gates_idle("log thresholds 3 and 4");
+    clear_table();
+    program_range(0, 0, 0, 8, 14, 0, 1, 7);
+    for (int bank = 8; bank <= 14; bank++)
+      fault_row(0, key_of(0, bank, bank % 2), 2, 7, 1'b1);
+    run_tests(4'b0001, 20000);
+    log_gate_round(1, 3, "log thresholds 1 and 3");
+    check_table(0, "log thresholds 1 and 3");
     row_fast_round();
     held_tap_round();
+  endtask
+
+  // Each poll reads LOG_COUNT on both sides of the gate reads and is used only if no entry was pushed between
+  // them. The log gate drains the queue in the few cycles after a push, well inside one poll, while pushes are
+  // a whole PPR sequence and retest apart.
+  task automatic log_gate_round(int low, int high, string what);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] activity;
+    logic [31:0] gates;
+    logic [31:0] status;
+    int base;
+    int pushes;
+    int depth;
+    int drains;
+    int polls;
+    bit ran;
+    bit unsure;
+    longint deadline;
+    write_register(REG_LOG_THRESHOLD, {21'b0, 3'(high), 5'b0, 3'(low)});
+    check_gates_idle({what, ", before the repairs"});
+    read_register(REG_LOG_COUNT, count_before);
+    base = int'(count_before[8:0]);
+    pushes = 0;
+    depth = 0;
+    drains = 0;
+    polls = 0;
+    ran = 1'b0;
+    unsure = 1'b0;
+    set_repairs(1'b1);
+    deadline = core_cycles + 200000;
+    status = 32'h40;
+    while (status[STATUS_REPAIR_BUSY] && core_cycles < deadline) begin
+      read_register(REG_LOG_COUNT, count_before);
+      read_register(REG_GATE_ACTIVITY, activity);
+      read_register(REG_GATE_STATUS, gates);
+      read_register(REG_STATUS, status);
+      read_register(REG_LOG_COUNT, count_after);
+      if (count_after != count_before || !status[STATUS_REPAIR_BUSY])
+        continue;
+      polls++;
+
+      // Queue depth after each push under the two-threshold rule. The enable follows the queue one cycle
+      // late and takes one entry in each cycle it runs, so a drain stops one entry below the low threshold.
+      while (pushes < int'(count_before[8:0]) - base) begin
+        pushes++;
+        depth++;
+        if (depth >= high) begin
+          depth = low > 0 ? low - 1 : 0;
+          ran = 1'b1;
+          drains++;
+        end
+      end
+      if (gates[GATE_LOG])
+        fail($sformatf("%s: gate_log enabled with %0d entries queued and REPAIR_BUSY set", what, depth));
+      if (!unsure && activity[GATE_LOG] && !ran)
+        fail($sformatf("%s: gate_log ran after %0d pushes with %0d entries queued, thresholds %0d and %0d", what,
+                       pushes, depth, low, high));
+      if (!unsure && !activity[GATE_LOG] && ran)
+        fail($sformatf("%s: gate_log did not run after %0d pushes, thresholds %0d and %0d", what, pushes, low,
+                       high));
+      if (activity[GATE_LOG] || unsure) begin
+        write_register(REG_GATE_ACTIVITY, 32'(1) << GATE_LOG);
+        read_register(REG_LOG_COUNT, count_after);
+        unsure = count_after != count_before;
+        ran = 1'b0;
+      end
+    end
+    if (status[STATUS_REPAIR_BUSY])
+      fail($sformatf("%s: repairs still busy after 200000 cycles", what));
+    set_repairs(1'b0);
+
+    // Once the producer is done, any entry left starts the gate and the queue drains to empty.
+    read_register(REG_LOG_COUNT, count_after);
+    while (pushes < int'(count_after[8:0]) - base) begin
+      pushes++;
+      depth++;
+      if (depth >= high) begin
+        depth = low > 0 ? low - 1 : 0;
+        ran = 1'b1;
+        drains++;
+      end
+    end
+    $display("%s: %0d log entries, %0d drains while repairing, %0d left for the end, %0d polls", what, pushes,
+             drains, depth, polls);
+    if (drains < 2 || depth == 0 || polls < pushes)
+      fail($sformatf("bench: %s gave %0d drains, %0d entries left and %0d polls for %0d entries", what, drains,
+                     depth, polls, pushes));
+    read_register(REG_GATE_ACTIVITY, activity);
+    if (!unsure && !activity[GATE_LOG])
+      fail($sformatf("%s: gate_log did not run for the %0d entries left when REPAIR_BUSY fell", what, depth));
+    ppr_model::commit_all();
+    check_log(what);
+    check_gates_idle(what);
   endtask
 
   // One row more than the merge buffer holds, every read failing, and the PHY releasing its bursts back to
@@ -2260,6 +2363,203 @@ module dampier_ppr_tb;
     check_log("hard repair");
     check_table(2, "hard repair");
     check_counters("hard repair");
+    abort_row_fast_round();
+    retest_abort_round();
+  endtask
+
+  function automatic logic [7:0] pass_of(step_t step);
+    return {step.element, step.key[19:15]};
+  endfunction
+
+  // Under ROW_FAST a row's last read ends the element's pass over its bank, so ABORT lets that pass finish
+  // and starts no other.
+  task automatic abort_row_fast_round();
+    step_t issued [$];
+    logic [3:0] aborted;
+    logic [31:0] status;
+    longint deadline;
+    int at_abort;
+    int at_stop;
+    int partial_before;
+    int rows_before;
+    program_range(1, 0, 0, 2, 3, 0, 5, 3, 1'b1);
+    program_pattern(1, 4, 8'h5C);
+    program_march(1, up1(OP_W0), up2(OP_R0, OP_W1), down1(OP_R1));
+    for (int row = 0; row < 6; row += 2)
+      fault_bit(1, key_of(0, 2, row), row % 4, row % 8, 3 * row + 1, 1'b0);
+    fault_bit(1, key_of(0, 3, 1), 2, 5, 17, 1'b0);
+    ppr_model::commit_all();
+    partial_before = partial_records[1];
+    rows_before = rows_done[1];
+    start_test(1);
+    issued = test_stream[1];
+
+    // Element 0 writes 24 addresses in each bank, so ABORT lands inside element 1's pass over bank 2.
+    deadline = core_cycles + 20000;
+    while (rows_done[1] < rows_before + 56 && core_cycles < deadline)
+      @(posedge clk_core);
+    write_channel(1, CH_CONTROL, 32'h4);
+    at_abort = issued.size() - test_stream[1].size();
+    status = '0;
+    while (!status[CHS_TEST_DONE] && core_cycles < deadline)
+      read_channel(1, CH_STATUS, status);
+    at_stop = issued.size() - test_stream[1].size();
+    wait_tests(4'b0010, 20000, aborted);
+    $display("channel 1: ABORT under ROW_FAST after %0d of %0d commands, stop after %0d", at_abort,
+             issued.size(), at_stop);
+    if (aborted != 4'b0010 || at_stop == issued.size())
+      fail("channel 1: test under ROW_FAST not aborted");
+    if (at_abort == 0 || pass_of(issued[at_abort - 1]) != {3'd1, 5'd2})
+      fail("bench: ABORT under ROW_FAST did not land inside element 1's pass over bank 2");
+    for (int index = at_abort; index < at_stop; index++)
+      if (pass_of(issued[index]) != pass_of(issued[index - 1]))
+        fail($sformatf("channel 1: %s of element %0d issued after ABORT, a new pass over bank %02h",
+                       ppr_model::step_text(issued[index]), issued[index].element, issued[index].key[19:15]));
+    if (at_stop > 0 && at_stop < issued.size() && pass_of(issued[at_stop]) == pass_of(issued[at_stop - 1]))
+      fail($sformatf("channel 1: ABORT under ROW_FAST stopped inside the pass of element %0d over bank %02h, next %s",
+                     issued[at_stop].element, issued[at_stop].key[19:15], ppr_model::step_text(issued[at_stop])));
+    ppr_model::commit_all();
+    if (partial_records[1] != partial_before)
+      fail($sformatf("channel 1: %0d partial records from an abort under ROW_FAST", partial_records[1] - partial_before));
+    check_table(1, "ABORT under ROW_FAST");
+    check_counters("ABORT under ROW_FAST");
+  endtask
+
+  // ABORT during a retest under ROW_FAST: the retest still visits every column of its row in order, each
+  // address with its own ACT and PRE, fails, and its record leads to a hard repair.
+  task automatic retest_abort_round();
+    logic [31:0] status;
+    longint deadline;
+    int retest_steps;
+    int rows_before;
+    program_spares(1, 1);
+    clear_table();
+    program_range(1, 0, 0, 4, 4, 0, 3, 5, 1'b1);
+    program_pattern(1, 5, 8'h93);
+    program_march(1, up1(OP_W1), down2(OP_R1, OP_W0), up1(OP_R0));
+    fault_row(1, key_of(0, 4, 2), 2, 5, 1'b0);
+    run_tests(4'b0010, 20000);
+    set_repairs(1'b1);
+    deadline = core_cycles + 20000;
+    while (retest_stream[1].size() == 0 && core_cycles < deadline)
+      @(posedge clk_core);
+    retest_steps = retest_stream[1].size();
+    rows_before = rows_done[1];
+    while (active_stream[1] != 2 && core_cycles < deadline)
+      @(posedge clk_core);
+    core_wait(30);
+    write_channel(1, CH_CONTROL, 32'h4);
+    if (active_stream[1] != 2 || retest_stream[1].size() == 0)
+      fail("bench: the retest ended before its ABORT was written");
+    wait_repairs(40000);
+    set_repairs(1'b0);
+    if (retest_stream[1].size() != 0)
+      fail($sformatf("channel 1: retest stopped by ABORT with %0d of %0d commands not issued, next %s",
+                     retest_stream[1].size(), retest_steps, ppr_model::step_text(retest_stream[1][0])));
+    if (rows_done[1] - rows_before != 18)
+      fail($sformatf("channel 1: retest under ROW_FAST closed its row %0d times, expected 18 (3 elements of 6 columns)",
+                     rows_done[1] - rows_before));
+    expect_register(channel_address(1, CH_STATUS), 32'h08, 32'h1C, "channel 1 status after ABORT during a retest");
+    check_log("ABORT during a retest");
+    check_table(1, "ABORT during a retest");
+    check_counters("ABORT during a retest");
+
+    // ABORT with nothing running is ignored, so the next test runs to its end.
+    write_channel(1, CH_CONTROL, 32'h4);
+    program_range(1, 0, 0, 4, 4, 4, 5, 1, 1'b1);
+    run_tests(4'b0010, 20000);
+    check_table(1, "test after an ABORT with none running");
+  endtask
+
+  // RETEST MONITOR
+  // Row timing of channel 1's retest, from its DFI words, against the timing it took when it started.
+  timing_t retest_watch;
+  bit retest_watched = 1'b0;
+  longint retest_act = 0;
+  longint retest_pre = 0;
+
+  always @(negedge clk_core) begin
+    if (retest_watched && fence_ready[1]) begin
+      if (dfi_ch1_row[2:0] == ROW_ACT) begin
+        if (active_stream[1] == 2 && core_cycles < retest_pre + longint'(retest_watch.trp))
+          fail($sformatf("channel 1: retest ACT %0d cycles after its PRE, the retest's tRP %0d",
+                         core_cycles - retest_pre, retest_watch.trp));
+        retest_act = core_cycles;
+      end
+      if (dfi_ch1_row[2:0] == ROW_PRE) begin
+        if (active_stream[1] == 2 && core_cycles < retest_act + longint'(retest_watch.tras))
+          fail($sformatf("channel 1: retest PRE %0d cycles after its ACT, the retest's tRAS %0d",
+                         core_cycles - retest_act, retest_watch.tras));
+        retest_pre = core_cycles;
+      end
+      if ((dfi_ch1_col[2:0] == COL_RD || dfi_ch1_col[2:0] == COL_WR) && active_stream[1] == 2 &&
+          core_cycles < retest_act + longint'(retest_watch.trcd))
+        fail($sformatf("channel 1: retest %s %0d cycles after its ACT, the retest's tRCD %0d",
+                       dfi_ch1_col[2:0] == COL_RD ? "RD" : "WR", core_cycles - retest_act, retest_watch.trcd));
+    end
+  end
+
+  // RUN: RETEST_START
+  // A START written while a retest runs starts a test that waits for the retest. The retest keeps the March
+  // program, pattern, timing and column range it took when it started, and the test takes the new ones.
+  task automatic run_retest_start();
+    timing_t retest_timing;
+    timing_t test_timing;
+    logic [3:0] aborted_tests;
+    longint deadline;
+    int retest_steps;
+    retest_timing = ppr_model::short_timing();
+    retest_timing.trcd = 6;
+    retest_timing.trp = 6;
+    retest_timing.tras = 14;
+    retest_timing.twr = 4;
+    test_timing = ppr_model::short_timing();
+    test_timing.trcd = 2;
+    test_timing.trp = 2;
+    test_timing.tras = 3;
+    test_timing.twr = 1;
+    set_hosts(HOST_TRAFFIC);
+    host_writes_only[1] = 1'b1;
+    program_timing(1, retest_timing);
+    physical[1] = test_timing;
+    retest_watch = retest_timing;
+    retest_watched = 1'b1;
+    program_spares(1, 0);
+    clear_table();
+    program_range(1, 0, 0, 5, 5, 1, 1, 15, 1'b1);
+    program_pattern(1, 4, 8'h21);
+    program_march(1, up1(OP_W0), up2(OP_R0, OP_W1), down1(OP_R1));
+    fault_row(1, key_of(0, 5, 1), 2, 15, 1'b1);
+    run_tests(4'b0010, 20000);
+    set_repairs(1'b1);
+    deadline = core_cycles + 20000;
+    while (active_stream[1] != 2 && core_cycles < deadline)
+      @(posedge clk_core);
+    retest_steps = retest_stream[1].size() + 1;
+    if (active_stream[1] != 2)
+      fail("bench: channel 1 retest did not start");
+
+    // Other settings and START while the retest runs. The DRAM model accepts the shorter timing
+    // throughout, so the retest monitor holds the retest to its own.
+    write_channel(1, CH_TIMING0, ppr_model::timing_word(0, test_timing));
+    program_range(1, 0, 0, 6, 6, 0, 3, 2);
+    program_pattern(1, 1, 8'h00);
+    program_march(1, up2(OP_W1, OP_R1), down2(OP_R1, OP_W0));
+    start_test(1);
+    if (active_stream[1] != 2 || retest_stream[1].size() == 0)
+      fail("bench: channel 1 retest ended before the START");
+    $display("channel 1: START with %0d of %0d retest commands left", retest_stream[1].size(), retest_steps);
+    wait_tests(4'b0010, 20000, aborted_tests);
+    if (aborted_tests != 0)
+      fail("channel 1: test started during a retest ended aborted");
+    wait_repairs(20000);
+    set_repairs(1'b0);
+    if (retest_stream[1].size() != 0)
+      fail($sformatf("channel 1: retest ended with %0d of %0d commands not issued", retest_stream[1].size(),
+                     retest_steps));
+    check_log("START during a retest");
+    check_table(1, "START during a retest");
+    check_counters("START during a retest");
   endtask
 
   // RUN SELECTION
@@ -2282,6 +2582,7 @@ module dampier_ppr_tb;
       "workload": watchdog_us = 400;
       "limits": watchdog_us = 600;
       "repair": watchdog_us = 300;
+      "retest_start": watchdog_us = 60;
       default: watchdog_us = 200;
     endcase
     ppr_model::model_init();
@@ -2299,6 +2600,7 @@ module dampier_ppr_tb;
       "limits": run_limits();
       "apb": run_apb();
       "control": run_control();
+      "retest_start": run_retest_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(200);
