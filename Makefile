@@ -51,7 +51,7 @@ endef
 
 COMMON = flow/common.tcl flow/libraries.tcl
 
-.PHONY: synth floorplan scan pdn gplace stitch place cts groute route finish views image \
+.PHONY: synth floorplan scan pdn gplace stitch place cts groute route eco finish views image \
 	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-function-partition ci-early ci-checks model signoff clean
 
 # FLOW
@@ -104,8 +104,13 @@ GDS_ENV = LYT_FILE=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt LEF_FILES="$(I
 	DEF_FILE=$(BUILD)/final.def TOP=$(LEVEL) GDS_FILE=$(BUILD)/final.gds GDS_FILES="$(KIT_GDS)" \
 	PARTITION_GDS_FILES="$(PARTITION_GDS)" ALLOW_EMPTY='^fake(ram|regfile)'
 
-finish: route
-	$(call stage,finish,$(BUILD)/final.gds,flow/finish.tcl flow/gds.py $(COMMON) $(BUILD)/route.odb \
+# The last misses are repaired on the routed and extracted database.
+eco: route
+	$(call stage,eco,$(BUILD)/eco.odb,flow/eco.tcl $(COMMON) $(BUILD)/route.odb $(TIMING), \
+	    COMMON|CLOCK TREE|ECO,$(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,$(BUILD)/final.gds,flow/finish.tcl flow/gds.py $(COMMON) $(BUILD)/eco.odb \
 	    $(TIMING) $(PARTITION_GDS),COMMON|FINISH,$(OPENROAD) flow/finish.tcl && $(GDS_ENV) $(PYTHON_EXE) flow/gds.py)
 
 # VIEWS

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage route {ss ff}
+open_stage eco {ss ff}
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]

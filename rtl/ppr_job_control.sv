@@ -211,8 +211,11 @@ module ppr_job_control (
 
   // OUTPUTS
   // The BIST configuration is captured one cycle after the wake, when the
-  // test region request raised by the wake has opened the gate.
-  assign bist_wake = (start_accept & ~test_empty) | start_retest_job;
+  // test region request raised by the wake has opened the gate. A test wakes
+  // the BIST when its job starts, not when START is accepted, because a START
+  // accepted during a retest would otherwise load its settings into the
+  // running retest.
+  assign bist_wake = start_test_job | start_retest_job;
   assign bist_job = job_test | job_retest;
 
   always_ff @(posedge clk) begin
