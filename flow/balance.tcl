@@ -14,7 +14,8 @@
 # equivalence check found). A partition's registers count at its pin's
 # arrival plus the mean of the internal insertion that its timing view states.
 #
-# Sourced by cts.tcl; reads cts_balance_clocks, cts_balance_cell,
+# Sourced by cts.tcl, and by groute.tcl to balance again on the global
+# routes; reads cts_balance_clocks, cts_balance_cell,
 # cts_balance_percentile and cts_balance_tolerance.
 
 # Buffers, inverters and the scan clock muxes (AO22) pass the clock on.
@@ -218,7 +219,7 @@ proc clock_summary {clock insertion label} {
     return $values
 }
 
-proc balance_clocks {} {
+proc balance_clocks {{parasitics placement}} {
     global cts_balance_clocks cts_balance_cell cts_balance_percentile cts_balance_tolerance partitions
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cts_balance_cell]
@@ -258,7 +259,7 @@ proc balance_clocks {} {
                 if {!$padded} {
                     break
                 }
-                estimate_parasitics -placement
+                estimate_parasitics -$parasitics
             }
             puts "Clock balance $clock: [join $kinds {, }] padded, $serial buffers so far"
         }

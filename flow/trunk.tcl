@@ -191,18 +191,31 @@ proc build_trunk {} {
     }
 
     # Analysis and log gates on the hub
+    # Each gate drives one buffer beside it, since the gate's own output took
+    # 64 ps into the two analysis spines at global routing (cts-5).
     [$analysis findITerm CLK] connect $hub
     trunk_place $analysis $analysis_x $analysis_y
-    [$log findITerm CLK] connect $hub
-    trunk_place $log {*}[trunk_centroid [trunk_sinks [[$log findITerm GCLK] getNet]]]
     foreach iterm $analysis_sinks {
         $iterm disconnect
+    }
+    set analysis_root [trunk_buffer clock_analysis_root $analysis_x $analysis_y $analysis_net]
+    [$log findITerm CLK] connect $hub
+    set log_net [[$log findITerm GCLK] getNet]
+    set log_sinks [trunk_sinks $log_net]
+    lassign [trunk_centroid $log_sinks] log_x log_y
+    trunk_place $log $log_x $log_y
+    foreach iterm $log_sinks {
+        $iterm disconnect
+    }
+    set log_root [trunk_buffer clock_log_root $log_x $log_y $log_net]
+    foreach iterm $log_sinks {
+        $iterm connect $log_root
     }
     set analysis_spines {}
     foreach side {west east} group [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
         set x [expr {([lindex $group 0] + [lindex $group end]) / 2}]
         dict set analysis_spines $side [list $x \
-            [trunk_route clock_analysis_$side $analysis_x $analysis_y $x $analysis_y $analysis_net]]
+            [trunk_route clock_analysis_$side $analysis_x $analysis_y $x $analysis_y $analysis_root]]
     }
     set lanes {}
     foreach x $columns channel [lsort -integer [dict keys $channels]] {
@@ -224,7 +237,7 @@ proc build_trunk {} {
         [llength $registers] [llength $partition_pins] [llength $taps] [llength $analysis_sinks] [llength $lanes]]
 
     # The tree builder's nets: the taps, the gates' own nets and the other clocks
-    set nets [concat $leaf_roots $lanes [list [[$log findITerm GCLK] getNet]]]
+    set nets [concat $leaf_roots $lanes [list $log_root]]
     foreach name $cts_trunk_other_clocks {
         lappend nets [[[$block findInst $name] findITerm Y] getNet]
     }
