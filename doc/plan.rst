@@ -11,20 +11,21 @@ top. Ports, registers and behaviour are specified in ``doc/interface.rst``, and
 this note gives the structure, the clocking and the floorplan with the
 arithmetic behind their sizes.
 
-Figures marked est. are estimates. Cell counts and areas will be replaced by
-the first synthesis, and wire and clock figures by the first routed database.
+Figures marked est. are estimates. Cell counts and areas are the measured
+ones of the runs named with them (Area), and wire and clock figures will be
+replaced by the first routed database.
 
 Levels
 ------
 
-=========  =================================  ============  ==========================
-Level      Module and instances               Cells (est.)  Macros
-=========  =================================  ============  ==========================
-partition  ``ppr_channel``,                   22,000 each   ``fakeregfile_32x46``,
-           ``u_channel0`` to ``u_channel3``                 ``fakeregfile_64x64``
-top        ``dampier_ppr``                    16,000 own    4 ``fakeram7_64x256``,
-                                                            ``fakeram7_256x32``
-=========  =================================  ============  ==========================
+=========  =================================  ===================  ==========================
+Level      Module and instances               Cells (synthesized)  Macros
+=========  =================================  ===================  ==========================
+partition  ``ppr_channel``,                   21,807 each          ``fakeregfile_32x46``,
+           ``u_channel0`` to ``u_channel3``                        ``fakeregfile_64x64``
+top        ``dampier_ppr``                    27,101 own           4 ``fakeram7_64x256``,
+                                                                   ``fakeram7_256x32``
+=========  =================================  ===================  ==========================
 
 That makes 13 macros. The partition is hardened once and placed four times in
 one orientation (R0). It is instantiated without parameter overrides, so its one
@@ -182,8 +183,6 @@ has a 0.54 um margin to its die edge.
 =====================  ================  =====================  ======
 Item                   Partition         Top                    Basis
 =====================  ================  =====================  ======
-cells                  22,000            16,000                 est.
-cell area              2,860 um2         2,080 um2              est.
 fakeregfile_32x46      6.08 x 16.8 um                           LEF
 fakeregfile_64x64      8.36 x 28.0 um                           LEF
 fakeram7_64x256                          4 x 33.25 x 46.8 um    LEF
@@ -215,19 +214,45 @@ south edge with 10.37 um channels. The band then has room to spare above the
 SRAM row, which goes to the corridor and the lanes. The partition core is sized
 for 54% by the same count, 0.75 as tall as wide.
 
-=========================  ===================  =========================
-Figure                     Plan (est.)          First synthesis (run)
-=========================  ===================  =========================
-cells per partition        22,000               22,474 placed (place-3)
-top cells                  16,000               27,180 synthesized
-partition die              92.66 x 65.88 um     96.34 x 72.90 um (place-3)
-outline                    408.24 x 136.08 um   489.46 x 163.08 um (top50)
-top utilization            50%                  49.3% at floorplan (top50)
-=========================  ===================  =========================
+The planned sizes came from a cell estimate at 0.13 um2 a cell. The measured
+ones replace them:
 
-The top's own logic is 1.7 times the estimate. Each lane carries 256-bit read,
-bypass and write registers for its fail-row SRAM (about 3,300 cells), the
-return bus has 1,026 flops, and every top port has its own buffer.
+=========================  ===================  =======================================
+Figure                     Plan (est.)          Measured (run)
+=========================  ===================  =======================================
+cells per partition        22,000 placed        21,807 synthesized, 23,296 placed,
+                                                25,221 routed (``route-5``)
+cell area per partition    2,860 um2            3,796 um2 routed (``route-5``)
+top's own cells            16,000               27,101 synthesized, 35,347 placed
+                                                (``route-6``), 43,953 routed
+                                                (``route-7``)
+top's own cell area        2,080 um2            5,792 um2 routed (``route-7``)
+partition die              92.66 x 65.88 um     96.34 x 72.90 um (``route-5``)
+outline                    408.24 x 136.08 um   489.46 x 163.08 um (``route-6``)
+starting utilization       54%, 50%             56.0%, 50.7% (``route-5``, ``route-7``)
+=========================  ===================  =======================================
+
+The top's routed cell area is its 40,459 um2 with macros (``route-7``) less the
+four partition dies and the five SRAMs (LEF). Its synthesized count is that of
+the netlist that ``route-6`` synthesized and ``route-7`` reuses, less the four
+partitions and five SRAMs.
+
+The partition synthesizes close to its estimate. Placement adds port and repair
+buffers, and the clock tree stage adds 1,893 cells: the tree, hold repair and
+1,182 delay cells on the read tap, which the flow no longer inserts.
+
+The top's own logic synthesizes to 1.7 times the estimate. Its registers are
+close to the plan (5,439 flops in ``route-6`` against the 5,016 of the gated
+share table below), so the excess is the logic around them. Each lane carries
+256-bit read, bypass and write registers for its fail-row SRAM with their
+selects (about 3,300 cells), the return bus has 1,026 flops, and every top port
+has its own buffer. Of the 43,953 routed cells, 19,051 are buffers (port
+buffers, timing repair, the clock tree with 1,197 balancing buffers, and 6,252
+hold buffers).
+
+We keep the measured sizes. No function was added or removed to approach the
+estimates, and both outlines are derived from the synthesized areas, so they
+grew with them.
 
 North band
 ~~~~~~~~~~
