@@ -13,8 +13,8 @@ Method
 
 Every budget counts from the mean clock arrival at the partition's registers,
 as the top's budgets count from the top's. The clock tree is balanced across
-both levels, so the two means are taken as equal. The read tap is the
-exception, because the top has no register on ``clk_ch``.
+both levels, so the two means are taken as equal. On ``clk_ch`` the top has
+no register, and its mean is the partition's.
 
 Of the 943 ps cycle, 28 ps is setup uncertainty, which leaves 915 ps for a path
 between two registers. We estimate what each side needs at SS with 5% OCV from
@@ -127,12 +127,11 @@ Budgets
        wire, so the top's 375 ps plus 55 ps.
    * - ``tap_rddata``, ``tap_rddata_valid``
      - in
-     - 385 ps, from the pin
+     - 385 ps
      - The top's 330 ps plus its port buffer (47 ps) and 5 um of wire. The
-       top has no ``clk_ch`` register, so its budget counts from the edge at
-       its ``clk_ch<c>`` port, and this one counts from the edge at the
-       partition's ``clk_ch`` pin. The top's clock mux takes about as long as
-       the tap buffer, which we leave as margin.
+       top has no ``clk_ch`` register, so both levels count from the mean
+       arrival of the partition's ``clk_ch`` registers, which the top's view
+       of the partition states as the clock tree path behind the pin.
    * - ``scan_in``, ``scan_out`` (``func``)
      - in, out
      - 470 ps
@@ -147,9 +146,7 @@ Budgets
      - The top's scan budget of 2000 ps on ``scan_clk`` plus up to 400 um of
        wire from the west edge (about 300 ps), rounded up.
 
-Every minimum is 0, as at the top. The read tap's minimum therefore counts from
-the edge at the ``clk_ch`` pin, so the partition's hold check covers the whole
-channel tree and the top finds no hold miss behind the pin.
+Every minimum is 0, as at the top.
 
 Gate enable
 -----------

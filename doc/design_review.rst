@@ -5,8 +5,9 @@ Each finding below is a fault found in the plan before design work, with a
 concrete failing case. The plan was fixed as stated, and each row names the
 bench run, check or flow run that covers the case. S1 and S2 came from a second
 reading of the plan and the requirements, S3 from the partition's first
-gate-level simulation, and S4 from the first flat timing of both levels; S4 is
-open.
+gate-level simulation, S4 from the first flat timing of both levels, and S5
+from a reading of the job control against the interface during the closure
+work, which a bench run then confirmed.
 
 Bench runs are named by their ``+test`` plusarg in ``tb/``.
 
@@ -139,8 +140,22 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
        ``HB4xp67`` a bit) make every tap bit miss setup by up to 206 ps flat,
        while the top's run on the partition's views, which sees no register
        of that clock, passes.
-     - Open: the partition's tap budget counts from its registers' mean
-       arrival (the top's budget less the wire to the pin), which needs no
-       delay chain, and the top's tap budget adds the partition's insertion
-       as its view states it. Both levels are rebuilt after the change.
-     - ``scripts/flat_timing`` (fails, ``route-6``)
+     - The partition's tap budget (385 ps, the top's 330 ps plus its port
+       buffer and wire) counts from the mean arrival of its own ``clk_ch``
+       registers, as the top's does, and the delay chains are gone. The top's
+       timing view of the partition carries the partition's insertion in its
+       clock tree path, so both levels count from the same mean.
+     - ``scripts/flat_timing`` (failed at ``route-6`` and ``route-7``; see
+       the README for the run after the change)
+   * - S5
+     - serious
+     - A ``START`` written while a retest runs is accepted, because
+       ``TEST_BUSY`` is 0, and its wake made the BIST capture the new March
+       program, pattern, timing, last column and ``ROW_FAST`` in the middle of
+       the retest. The retest then ran with another test's tRCD, tRP and tRAS
+       (127 errors in bench run ``retest_start``, among them a read 3 cycles
+       after its ACT against the retest's tRCD of 6).
+     - The BIST wakes when the test's job starts, not when ``START`` is
+       accepted, so a test that waits behind a retest captures its settings
+       only when it runs. This changed the partition's RTL after the freeze.
+     - ``retest_start``

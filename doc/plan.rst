@@ -429,33 +429,25 @@ ps is its root gate (ICGx8DC, 47 ps) and a tree of about 190 ps to some 1,800
 sinks (est.), with 60 ps of the 80 ps skew. This is the tightest clock budget,
 and the first CTS run checks it before the partition is routed.
 
-Read tap hold
-~~~~~~~~~~~~~
+Read tap
+~~~~~~~~
 
-The top has no register on ``clk_ch<c>``, so the read tap is timed at the pin:
-its data may arrive at the partition's ``tap_rddata`` pins as early as the
-``clk_ch`` edge at the partition's ``clk_ch`` pin, while the capture registers
-see that edge a whole tree later. Each tap bit therefore carries a chain of
-delay cells in front of its register. The chain is placed at the register, where
-its loads are smallest, and is sized in the clock tree stage from the hold slack
-that one cell gains at each corner.
+The top has no register on ``clk_ch<c>``: every register of that clock sits in
+the partition. Both levels therefore count the tap's budget from the mean
+arrival of the partition's ``clk_ch`` registers. At the top that mean is the
+arrival at the partition's ``clk_ch`` pin plus the clock tree path of the
+partition's timing view, and the outside gets 330 ps from it. The partition
+counts its 385 ps (the top's 330 ps, its port buffer and the wire to the pin)
+from the same mean, so the two levels agree on where the data may arrive.
 
-==================================================  ==========  ==========
-Term (first CTS run)                                SS          FF
-==================================================  ==========  ==========
-hold slack without a chain                          -269 ps     -173 ps
-gain of one HB4xp67 in the chain (hold)             +78 ps      +42 ps
-five HB4xp67, hold slack                            +100 ps     +14 ps
-five HB4xp67, setup slack                           -45 ps
-==================================================  ==========  ==========
+The minimum is 0 from that mean at both levels. Data then reaches the tap
+registers no earlier than the mean clock edge at them, so hold needs only the
+spread of the partition's ``clk_ch`` tree, and the tap has no delay chains.
 
-Every picosecond of hold bought at FF costs three to four of setup at SS,
-because a delay cell's late delay at SS is about 3.5 times its early delay at
-FF. The window between the two closes at about 150 ps of ``clk_ch``
-insertion at FF. A shorter tree to the tap registers (the root gate next to the
-``clk_ch`` pin, fewer levels below it) is the way to open it; a separate early
-branch for the tap registers would only move the hold miss to the compare
-stage behind them.
+An earlier version counted the partition's tap from the edge at its ``clk_ch``
+pin and put four to five ``HB4xp67`` in front of each tap register for hold.
+Flat across both levels every tap bit then missed setup by up to 206 ps (design
+review S4), while each level passed on its own.
 
 Gated share
 -----------
