@@ -136,8 +136,8 @@ Budgets
      - in, out
      - 470 ps
      - The ports serve only in shift mode, so in ``func`` they get half a
-       cycle of their chain's clock (chain 0 ``clk_core``, chain 1 ``clk_ch``
-       from the pin). The top's own ``func`` budget for its scan ports is
+       cycle of their chain's clock (chain 0 ``clk_core``, chain 1
+       ``clk_ch``). The top's own ``func`` budget for its scan ports is
        100 ps, because the chain ends lie up to 350 um from its west edge and
        nothing outside samples them in this mode.
    * - every data port (``shift``)
