@@ -26,6 +26,11 @@ set pdn_m5_pitch 5.4
 set pdn_pin_layers {M7}
 set pdn_top_layer M7
 set pdn_m7_pitch 10.8
+set pdn_macro_halo {2.16 0.27 2.16 0.27}       ;# um left, bottom, right, top: a row inside the rows' cut
+set pdn_macro_m5_width 0.12
+set pdn_macro_m5_spacing 0.072
+set pdn_macro_m5_pitch 5.4
+set pdn_macro_m5_offset 0.3
 
 # SCAN
 set scan_chains {

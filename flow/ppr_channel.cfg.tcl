@@ -21,6 +21,11 @@ set floorplan_margin {0.432 0.54}             ;# x on the M5 and site grids, y t
 set pdn_m5_pitch 2.7                          ;# twice the top's, for the register files' drop (route-2)
 set pdn_pin_layers {M5 M6}
 set pdn_top_layer M6
+set pdn_macro_halo {2.16 1.89 2.16 1.89}       ;# um left, bottom, right, top: a row inside the rows' cut
+set pdn_macro_m5_width 0.12
+set pdn_macro_m5_spacing 0.42
+set pdn_macro_m5_pitch 1.08                    ;# five VDD straps across fakeregfile_32x46
+set pdn_macro_m5_offset 0.3
 
 # SCAN
 set scan_chains {
