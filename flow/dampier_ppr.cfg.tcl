@@ -15,6 +15,7 @@ set synth_flavors {L}
 
 # FLOORPLAN
 set floorplan_utilization 0.50
+set floorplan_die {489.456 163.08}              ;# um, the outline frozen with the RTL (79,821 um2)
 set floorplan_core_margin 1.296               ;# on the M5 and site grids
 set floorplan_channel 10.368                   ;# between partitions, at most 12 um
 set floorplan_strip_rows 12                    ;# port buffers and clk_ch muxes under the partitions

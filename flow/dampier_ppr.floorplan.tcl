@@ -31,6 +31,12 @@ set row_width [expr {4 * $partition_width + 3 * $floorplan_channel}]
 set core_height [expr {sqrt($used_area / $floorplan_utilization / 3.0)}]
 set die_height [snap [expr {$core_height + 2 * $margin}] [expr {2 * $row_height}]]
 set die_width [snap [expr {3 * $die_height}] $grid_x]
+puts [format "Outline from the netlist: die %.2f x %.2f um" $die_width $die_height]
+
+# The outline was fixed at RTL freeze, so a later netlist keeps it.
+if {[llength $floorplan_die]} {
+    lassign $floorplan_die die_width die_height
+}
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 if {$core_width < $row_width} {

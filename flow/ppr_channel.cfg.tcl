@@ -15,6 +15,7 @@ set synth_flavors {L}
 # FLOORPLAN
 set floorplan_utilization 0.54
 set floorplan_aspect 0.75                      ;# height over width
+set floorplan_core {95.472 71.82}               ;# um, the outline frozen with the RTL (die 7,022.9 um2)
 set floorplan_margin {0.432 0.54}             ;# x on the M5 and site grids, y two rows
 
 # POWER GRID

@@ -14,9 +14,16 @@ set cell_area [scan_cell_area]
 set core_area [expr {$cell_area / $floorplan_utilization + $macro_area}]
 set core_width [snap [expr {sqrt($core_area / $floorplan_aspect)}] 0.432]
 set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-lassign $floorplan_margin margin_x margin_y
-puts [format "Outline: cells %.0f um2, macros with halo %.0f um2, core %.2f x %.2f um" \
+puts [format "Outline from the netlist: cells %.0f um2, macros with halo %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
+
+# The outline was fixed at RTL freeze, so a later netlist keeps it.
+if {[llength $floorplan_core]} {
+    lassign $floorplan_core core_width core_height
+    puts [format "Outline: core %.2f x %.2f um as frozen, %.1f%% starting utilization" $core_width $core_height \
+        [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+}
+lassign $floorplan_margin margin_x margin_y
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
