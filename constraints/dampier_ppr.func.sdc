@@ -46,10 +46,31 @@ set_output_delay {*}$core -max 375 $dfi_outputs
 set_output_delay {*}$core -min 0 $dfi_outputs
 
 # SOUTH: READ TAPS
+# Every clk_ch register sits in a partition, and the mean arrival of sourced sdc.tcl leaves macros out, so at this
+# level it would count the tap from the clk_ch port's edge, about 280 ps (SS) before the registers' mean that the
+# budget names. The budget therefore counts from the partition's clk_ch pin plus the mean insertion behind it, as
+# the partition's timing view states it in its clock tree path (the mean of the earliest and latest register). The
+# fast view's insertion bounds the minimum and the slow view's the maximum, so one SDC serves both corners.
+proc partition_clock_insertion {corner pin} {
+  set channel [open build/ppr_channel/views/ppr_channel_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(\"" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $body]
+  if {[llength $values] != 4} {
+    error "no clock tree path for $pin in the $corner view of ppr_channel"
+  }
+  return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
+}
+set tap_early [partition_clock_insertion ff clk_ch]
+set tap_late [partition_clock_insertion ss clk_ch]
 foreach channel {0 1 2 3} {
   set tap_inputs [get_ports "tap_ch${channel}_rddata\[*\] tap_ch${channel}_rddata_valid"]
-  set_input_delay {*}[at_mean_arrival clk_ch$channel] -max 330 $tap_inputs
-  set_input_delay {*}[at_mean_arrival clk_ch$channel] -min 0 $tap_inputs
+  set tap_pin [get_pins u_channel$channel/clk_ch]
+  set_input_delay -clock clk_ch$channel -reference_pin $tap_pin -max [expr {330 + $tap_late}] $tap_inputs
+  set_input_delay -clock clk_ch$channel -reference_pin $tap_pin -min $tap_early $tap_inputs
 }
 
 # WEST TO EAST: RETURN BUS
