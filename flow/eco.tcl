@@ -66,7 +66,9 @@ dict for {name net} $dirty {
     }
 }
 puts "ECO: [dict size $dirty] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/eco.congestion.rpt
+# A fresh session's incremental routing reports a little congestion that the
+# detailed router clears (route-8, partition), so only its violations count.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco.congestion.rpt
 detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
