@@ -19,13 +19,22 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage routed
 
 # REPAIR
-# Cells and their masters before the repair, so that only new and resized
-# cells move and only their nets are routed again.
+# Nothing changes when the routed timing meets. Otherwise only new and resized
+# cells move, and the design is routed again from fresh global routes: an
+# incremental route from a new session left the detailed router with every
+# old wire beside its new guides (821,033 violations, route-8).
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+    puts "ECO: routed timing meets (setup $worst_setup ps, hold $worst_hold ps), nothing to repair"
+    write_stage eco
+    exit
+}
+
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
@@ -49,26 +58,14 @@ foreach inst $locked {
 }
 puts "ECO: [llength $changed] new or resized cells"
 
-# Every net on a changed cell loses its wires and is routed again.
-set dirty {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set dirty [$net getName] $net
-        }
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-dict for {name net} $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: [dict size $dirty] nets routed again"
-# A fresh session's incremental routing reports a little congestion that the
-# detailed router clears (route-8, partition), so only its violations count.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco.congestion.rpt
+pin_access
+global_route -congestion_report_file $build/reports/eco.congestion.rpt
+repair_antennas -iterations 5 -ratio_margin 20
 detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
