@@ -216,3 +216,14 @@ signoff:
 clean:
 	rm -rf $(BUILD)
 include flow/handoff.mk
+
+# The routed layout for the README, drawn from the final DEF without fill and
+# with cells shaded by module. It reads the DEF as it stands and never runs
+# the flow.
+.PHONY: picture
+
+picture: $(BUILD)/final.def
+	$(call stage,picture,$(BUILD)/reports/layout.png,flow/image.py $(BUILD)/final.def $(IMAGE_LEFS),COMMON, \
+	    DEF_FILE=$(BUILD)/final.def PNG_FILE=$(BUILD)/reports/layout.png LEF_FILES="$(IMAGE_LEFS)" \
+	    PNG_WIDTH=$(if $(LEVEL_VIEWS),1200,700) $(PYTHON_EXE) flow/image.py)
+	@tail -n 1 $(BUILD)/logs/picture.log
