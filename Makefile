@@ -202,7 +202,8 @@ OWN_CHECKS = \
 	"scripts/utilization $(PARTITION) build/$(PARTITION)/place.odb" \
 	"scripts/utilization dampier_ppr build/dampier_ppr/place.odb" \
 	"scripts/floorplan_check $(PARTITION) build/$(PARTITION)/final.odb" \
-	"scripts/floorplan_check dampier_ppr build/dampier_ppr/final.odb"
+	"scripts/floorplan_check dampier_ppr build/dampier_ppr/final.odb" \
+	"scripts/ir_drop $(PARTITION) build/$(PARTITION)/final.odb"
 
 signoff:
 	$(MAKE) finish views LEVEL=$(PARTITION) VIEWS_FROM=finish
