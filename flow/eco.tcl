@@ -63,7 +63,9 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-pin_access
+# No separate pin_access here: with it in the same session the router wrote
+# stacked vias as two via names at one point, and the stream lost two wires of
+# route-8 (LVS).
 global_route -congestion_report_file $build/reports/eco.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 20
 detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
