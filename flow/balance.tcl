@@ -188,7 +188,11 @@ proc point_arrivals {point insertion} {
 proc pad_point {iterm master serial} {
     set block [ord::get_db_block]
     set net [$iterm getNet]
+    # A second balancing (at global routing) counts from 1 again.
     set name "clock_balance_$serial"
+    while {[$block findInst $name] ne "NULL"} {
+        append name _1
+    }
     set cell [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
