@@ -1195,6 +1195,31 @@ module dampier_ppr_tb;
     log_gate_round(3, 4, "log thresholds 3 and 4");
     check_tables(4'hF, "log thresholds 3 and 4");
     clear_table();
+
+    // Records held under the high threshold count against the record FIFO's room. Up to 15 of them with
+    // the reads of RL 20 outstanding stay below the column-order limit, so no row's read stream has a gap.
+    program_timing(0, ppr_model::default_timing());
+    program_threshold(0, 0, 32);
+    program_range(0, 0, 0, 3, 3, 0, 15, 63);
+    program_march(0, up1(OP_W0), up1(OP_R0));
+    for (int row = 0; row < 15; row++)
+      fault_row(0, key_of(0, 3, row), 1, 63, 1'b1);
+    measure_bursts[0] = 0;
+    measure_span[0] = 0;
+    measure_element[0] = 1;
+    run_tests(4'b0001, 40000);
+    measure_close(0);
+    measure_element[0] = -1;
+    $display("channel 0: %0d bursts in %0d clk_ch cycles of read streams, 15 records held", measure_bursts[0],
+             measure_span[0]);
+    if (measure_bursts[0] != 16 * 64 || measure_span[0] != measure_bursts[0])
+      fail($sformatf("channel 0: %0d bursts in %0d cycles with 15 records held, expected 1024 without a gap",
+                     measure_bursts[0], measure_span[0]));
+    check_table(0, "read stream with records held");
+    clear_table();
+    timing.wl = 5;
+    program_timing(0, timing);
+    program_threshold(0, 2, 8);
     program_range(0, 0, 0, 8, 14, 0, 1, 7);
     for (int bank = 8; bank <= 14; bank++)
       fault_row(0, key_of(0, bank, bank % 2), 2, 7, 1'b1);
@@ -1359,6 +1384,13 @@ module dampier_ppr_tb;
       if (row != 3 && row != 11)
         fault_bit(0, key_of(0, 5, row), 0, row % 8, row % 32, 1'b0);
     scatter_faults(0, 0, 5, 0, span & 64'hFFFF_FFFF_FFEF_F7F7, 2, 32'h1357_2468, 5);
+
+    // A bit per column that fails only the descending r1 read, so every slot is filled by a burst whose
+    // mask bits no later burst of the row repeats
+    for (int row = 0; row < rows; row++)
+      if (row != 3 && row != 11)
+        for (int column = 0; column <= 2; column++)
+          fault_bit(0, key_of(0, 5, row), column, (row + column + 3) % 8, (row + 11 * column + 7) % 32, 1'b1);
 
     // Two reads at each address
     program_range(1, 1, 1, 14, 14, 100, 100 + rows - 1, 1, 1'b1);
@@ -1707,6 +1739,13 @@ module dampier_ppr_tb;
       expect_register(channel_address(channel, CH_PATTERN), channel_shadow[channel][CH_PATTERN >> 2], 32'hFF07,
                       "CH_PATTERN write held by the core reset");
     end
+
+    // The channel request stage leaves reset empty, so the last write before a core reset is not repeated
+    write_register(channel_address(2, CH_TIMING0), 32'h0A09_0807);
+    pulse_core_reset(8);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      expect_register(channel_address(channel, CH_TIMING0), 32'h1021_0E0E, '1,
+                      $sformatf("channel %0d: CH_TIMING0 after a core reset that followed a channel write", channel));
     core_wait(300);
 
     // Unfenced again, with a transfer in the first APB cycle after release, and a host REFA
@@ -1892,6 +1931,38 @@ module dampier_ppr_tb;
     read_channel(2, CH_STATUS, status);
     if (status[CHS_TAP_UNEXPECTED])
       fail("channel 2: TAP_UNEXPECTED after its reset");
+
+    // After a reset of idle channel 0 its test gate request falls when the reset's force ends and stays low,
+    // although the read FIFO reads full for fifteen more cycles. Each pass releases the reset half a
+    // nanosecond later against the GATE_STATUS read, so the reads step back through the cycles after a
+    // release. Clock phases can reorder two neighbouring samples, no more.
+    begin
+      logic [31:0] gate;
+      bit previous;
+      int falls;
+      previous = 1'b0;
+      falls = 0;
+      for (int step = 0; step < 64; step++) begin
+        @(posedge clk_core);
+        rst_ch0_n = 1'b0;
+        ppr_model::drop_in_flight(0);
+        core_wait(12);
+        fork
+          read_register(REG_GATE_STATUS, gate);
+          begin
+            @(posedge clk_apb);
+            #(step * 500ps);
+            rst_ch0_n = 1'b1;
+          end
+        join
+        if (previous && !gate[0])
+          falls++;
+        previous = gate[0];
+        core_wait(60);
+      end
+      if (falls > 1)
+        fail($sformatf("channel 0: test gate request fell %0d times in the cycles after an idle reset", falls));
+    end
   endtask
 
   // RUN: RESET_APB
@@ -1959,6 +2030,26 @@ module dampier_ppr_tb;
     end
     check_table(0, "test during APB resets");
     check_counters("test during APB resets");
+
+    // An access phase held across the release starts after the synchronizer's second clk_apb edge. The
+    // transfer then takes one edge to start, two for the synchronized acknowledge and one for pready.
+    begin
+      int edges;
+      fork
+        apb.held_read(REG_ID, edges, data);
+        begin
+          @(posedge clk_apb);
+          #2700ps;
+          rst_apb_n = 1'b0;
+          apb_wait(3);
+          #4ns;
+          rst_apb_n = 1'b1;
+        end
+      join
+      if (edges != 6 || data != ID_VALUE)
+        fail($sformatf("read held across the APB reset release: pready after %0d clk_apb edges with %08h, expected 6 with %08h",
+                       edges, data, ID_VALUE));
+    end
     expect_register(channel_address(0, CH_TIMING0), ppr_model::timing_word(0, timing), '1, "CH_TIMING0 after APB resets");
     expect_register(channel_address(0, CH_RANGE_ROW), channel_shadow[0][CH_RANGE_ROW >> 2], '1,
                     "CH_RANGE_ROW after APB resets");

@@ -67,4 +67,34 @@ module ppr_apb_master (
     end
   endtask
 
+  // A read whose access phase is driven during the APB reset and held across its release. Edges are the
+  // clk_apb rising edges from the release up to the one after which pready is sampled high.
+  task automatic held_read(input logic [11:0] address, output int edges, output logic [31:0] read_data);
+    wait (!rst_apb_n);
+    @(posedge clk_apb);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= address;
+    @(posedge clk_apb);
+    apb_penable <= 1'b1;
+    wait (rst_apb_n);
+    edges = 0;
+    forever begin
+      @(posedge clk_apb);
+      edges++;
+      @(negedge clk_apb);
+      if (apb_pready)
+        break;
+      if (edges > timeout_cycles) begin
+        fail($sformatf("APB read of %03h held across the reset release got no pready", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    @(posedge clk_apb);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
 endmodule
