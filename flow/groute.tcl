@@ -21,10 +21,12 @@ report_stage groute
 # again on the global routes.
 if {[llength $cts_balance_clocks]} {
     source flow/balance.tcl
-    global_route -start_incremental
     balance_clocks global_routing
     detailed_placement
-    global_route -end_incremental
+    # An incremental route around the balancing left the estimate in a state
+    # that the repair refused (EST-0104, route-9), so the design is routed
+    # again in full.
+    global_route -congestion_report_file $build/reports/route.balanced.rpt
     read_constraints func
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
