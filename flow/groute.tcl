@@ -23,12 +23,13 @@ if {[llength $cts_balance_clocks]} {
     source flow/balance.tcl
     balance_clocks global_routing
     detailed_placement
-    # An incremental route around the balancing left the estimate in a state
-    # that the repair refused (EST-0104, route-9), so the design is routed
-    # again in full.
-    global_route -congestion_report_file $build/reports/route.balanced.rpt
+    # The constraints bring back the derates, and with them the platform's
+    # wire settings, which must come before a global route: read after it,
+    # the repair refused the estimate (EST-0104, route-9). So the design is
+    # routed again in full after them.
     read_constraints func
     set_propagated_clock [all_clocks]
+    global_route -congestion_report_file $build/reports/route.balanced.rpt
     estimate_parasitics -global_routing
     report_stage balanced
 }
