@@ -14,26 +14,6 @@ global_route -congestion_report_file $build/reports/route.congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_stage groute
 
-# BRANCH BALANCING
-# The routes of the trunk and of the gates' first wires differ from the
-# placement estimate that the tree stage balanced on (134 ps between the
-# analysis lanes and the ungated leaves, cts-5), so the branches are balanced
-# again on the global routes.
-if {[llength $cts_balance_clocks]} {
-    source flow/balance.tcl
-    balance_clocks global_routing
-    detailed_placement
-    # The constraints bring back the derates, and with them the platform's
-    # wire settings, which must come before a global route: read after it,
-    # the repair refused the estimate (EST-0104, route-9). So the design is
-    # routed again in full after them.
-    read_constraints func
-    set_propagated_clock [all_clocks]
-    global_route -congestion_report_file $build/reports/route.balanced.rpt
-    estimate_parasitics -global_routing
-    report_stage balanced
-}
-
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
