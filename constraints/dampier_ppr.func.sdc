@@ -52,7 +52,13 @@ set_output_delay {*}$core -min 0 $dfi_outputs
 # the partition's timing view states it in its clock tree path (the mean of the earliest and latest register). The
 # fast view's insertion bounds the minimum and the slow view's the maximum, so one SDC serves both corners.
 proc partition_clock_insertion {corner pin} {
-  set channel [open build/ppr_channel/views/ppr_channel_$corner.lib]
+  # Before the partition has views (an early check on the synthesized netlist) it is a black box without arcs,
+  # and no tap path is timed.
+  set view build/ppr_channel/views/ppr_channel_$corner.lib
+  if {![file exists $view]} {
+    return 0.0
+  }
+  set channel [open $view]
   set text [read $channel]
   close $channel
   set start [string first "pin(\"$pin\")" $text]
