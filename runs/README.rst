@@ -149,6 +149,26 @@ standard-cell area of the level without taps.
      - 0
      - 43,953
      - 40,459 (with macros)
+   * - ``cts-5``
+     - ``dampier_ppr`` on ``route-7``'s placement, trunk trials
+     - clock tree, global route
+     - -70.9 (clock tree)
+     - -73.9
+     - -0.8
+     - 0 (trial b)
+     - not run
+     - 42,550
+     -
+   * - ``route-8``
+     - ``ppr_channel``, closure build, sign-off
+     - GDS, full sign-off
+     - +4.7
+     - 0
+     - +5.1
+     - 0
+     - 0 in the router; sign-off fails (ECO routing)
+     - 24,861
+     - 3,755
 
 Records:
 
@@ -169,3 +189,7 @@ Records:
   and the first flat timing and clock table.
 - ``route-7.rst``: the top rebuilt from its clock tree, its full sign-off
   run, flat timing and the flat clock table.
+- ``cts-5.rst``: three trials of the scripted ``clk_core`` trunk at the top.
+- ``route-8.rst``: the partition rebuilt for closure (read tap, RTL names,
+  START during a retest, register-file grid, fixed outline, ECO stage) and
+  signed off.
