@@ -268,15 +268,16 @@ every output, and allow 160 ps of transition and a fanout of 32. Every clock
 carries 28 ps of setup and 8 ps of hold uncertainty, and cells and nets 5% of
 OCV (10% on SRAM and register-file arcs).
 
-The read tap is timed like every other port. The top's 330 ps counts from the
-mean arrival of ``clk_ch<c>`` at the partition's registers, and the partition
-counts its own 385 ps (the top's 330 ps, its port buffer and 5 um of wire) from
-the same mean. No delay cells sit on the tap. The PHY's tap data must change no
-earlier than that mean arrival, about 280 ps after the port's edge at SS and
-160 ps at FF, and reach the port within 330 ps after it. These arrivals come
-from a partition that still timed its tap from its pin and carried delay
-chains (Design review, S4), so both levels are measured again after the
-change. The PHY returns each read's burst with ``tap_ch<c>_rddata_valid`` high
+The read tap counts from the mean arrival of ``clk_ch<c>`` at the partition's
+registers, at both levels. The partition counts its 385 ps (the top's 330 ps,
+its port buffer and 5 um of wire) from that mean with the sign-off helper. The
+helper leaves macros out, so at the top it would count from the port's edge;
+the top's constraints therefore count from the partition's ``clk_ch`` pin plus
+the mean insertion behind it, which the partition's timing view states as its
+clock tree path (126 ps at FF for the minimum, 210 ps at SS for the maximum,
+``route-8``). No delay cells sit on the tap. The PHY's tap data must change no
+earlier than that mean arrival and reach the port within 330 ps after it.
+The PHY returns each read's burst with ``tap_ch<c>_rddata_valid`` high
 for one ``clk_ch<c>`` cycle, in the order of the reads, and takes write data
 from ``dfi_ch<c>_wrdata`` while ``dfi_ch<c>_wrdata_en`` is high.
 
