@@ -14,8 +14,13 @@ set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 # The repair reads the routed wires, not the estimates that the global
-# routing repair closed on (route-7 lost 20 ps between the two).
+# routing repair closed on (route-7 lost 20 ps between the two). The
+# extraction is written and read back for both corners, as the finish stage
+# does: taken as it stands, it read a hold miss of 113 ps where the SPEF gives
+# 19 ps (route-9).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
 report_stage routed
 
 # REPAIR
@@ -78,5 +83,7 @@ global_connect
 check_placement -verbose
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
 report_stage eco
 write_stage eco
