@@ -49,8 +49,7 @@ set_output_delay {*}$core -min 0 $dfi_outputs
 # Every clk_ch register sits in a partition, and the mean arrival of sourced sdc.tcl leaves macros out, so at this
 # level it would count the tap from the clk_ch port's edge, about 280 ps (SS) before the registers' mean that the
 # budget names. The budget therefore counts from the partition's clk_ch pin plus the mean insertion behind it, as
-# the partition's timing view states it in its clock tree path (the mean of the earliest and latest register). The
-# fast view's insertion bounds the minimum and the slow view's the maximum, so one SDC serves both corners.
+# the partition's timing view states it in its clock tree path (the mean of the earliest and latest register).
 proc partition_clock_insertion {corner pin} {
   # Before the partition has views (an early check on the synthesized netlist) it is a black box without arcs,
   # and no tap path is timed.
@@ -70,8 +69,22 @@ proc partition_clock_insertion {corner pin} {
   }
   return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
 }
-set tap_early [partition_clock_insertion ff clk_ch]
-set tap_late [partition_clock_insertion ss clk_ch]
+# A session with one corner takes that corner's view. With several (the flow), the fast view bounds the minimum and
+# the slow view the maximum.
+set tap_corners {}
+foreach library [get_libs *] {
+  if {[regexp {_(SS|TT|FF)_nldm} [get_name $library] match corner]} {
+    lappend tap_corners [string tolower $corner]
+  }
+}
+set tap_corners [lsort -unique $tap_corners]
+if {[llength $tap_corners] == 1} {
+  set tap_early [partition_clock_insertion $tap_corners clk_ch]
+  set tap_late $tap_early
+} else {
+  set tap_early [partition_clock_insertion ff clk_ch]
+  set tap_late [partition_clock_insertion ss clk_ch]
+}
 foreach channel {0 1 2 3} {
   set tap_inputs [get_ports "tap_ch${channel}_rddata\[*\] tap_ch${channel}_rddata_valid"]
   set tap_pin [get_pins u_channel$channel/clk_ch]
