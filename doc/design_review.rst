@@ -145,8 +145,8 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
        registers, as the top's does, and the delay chains are gone. The top's
        timing view of the partition carries the partition's insertion in its
        clock tree path, so both levels count from the same mean.
-     - ``scripts/flat_timing`` (failed at ``route-6`` and ``route-7``; see
-       the README for the run after the change)
+     - ``scripts/flat_timing``: failed at ``route-6`` and ``route-7``, meets
+       the tap at SS and FF at ``route-9``
    * - S5
      - serious
      - A ``START`` written while a retest runs is accepted, because

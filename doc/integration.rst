@@ -556,17 +556,16 @@ These figures rest on a typical-only model or on an abstract:
 Open items
 ----------
 
-- IR drop at both levels (Power).
-- Timing at the top (``route-7``). Setup misses by 18.4 ps at SS on 4
-  endpoints, and hold by 1.3 ps at SS and 1.4 ps at FF on 3. The ``clk_core``
-  insertion and skew miss their limits (Clocks), port registers sit up to
-  145 ps from the mean arrival against 47 ps, and clock-pin slew reaches
-  358 ps against 160 ps.
-- The partition (``route-5``). The RTL proof does not pair 11 registers, and
-  slew on the read tap's delay chains reaches 253 ps on 57 pins. The flow no
-  longer inserts those chains.
-- The read tap after the change to the mean arrival. Both levels are rebuilt
-  and flat timing is run again (Design review, S4).
+- The top has not been signed off since ``route-7``. At ``route-9`` the flow
+  reads setup -18.6 ps and hold -19.3 ps on extracted routing, on the return
+  bus's middle stage and lane 0's scan inputs, and flat timing agrees
+  (``route-9.rst``).
+- ``clk_core`` skew at SS, flat: 141.8 ps against 100 ps (``route-9``); the
+  insertion (594.8 ps) and the skew at FF (58.6 ps) meet their limits.
+- IR drop at both levels (Power). The partition's power and IR checks of the
+  sign-off command refuse the locked ``macro_mw`` of 0.0.
+- The partition's ``route-8`` fails the routing rules, DRC and LVS after the
+  ECO stage's second routing; the stage is fixed and not yet rebuilt.
 - The length and the number of inversions of each scan chain are in no run
   record yet.
 - No capture mode (``test_mode`` at 1, ``scan_en`` at 0) is constrained or

@@ -484,3 +484,8 @@ After the freeze an RTL change needs a reason from a report, a review or a
 failing test. The outline derived from the synthesized figures at the freeze
 (54% in the partition, 50% at the top) is given in the README, for the
 sign-off limits.
+
+One change followed the freeze, with its reason in the design review (S5): a
+``START`` accepted during a retest loaded its settings into the running retest,
+so the BIST now wakes when the test's job starts (``ppr_job_control``). The
+bench run ``retest_start`` covers it.
