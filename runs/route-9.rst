@@ -72,8 +72,10 @@ What did not work in this run
   19.3 ps. It was stopped during its second routing. ``flow/eco.tcl`` now
   reads the extraction back from SPEF; the stage has not run at the top since.
 
-Not run: the sign-off command on this layout, the scan shift simulation and
-the stream. The top's last sign-off run is ``route-7``.
+Not run: the sign-off command on this layout and the stream. The top's last
+sign-off run is ``route-7``. ``scripts/scan_shift`` passes all ten top chains
+(22,863 flops, 4 lockup latches, with the partition's ``route-8`` netlist in
+each copy) and both partition chains (4,376 flops, 1 lockup latch).
 
 Own checks
 ----------

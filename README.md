@@ -56,7 +56,7 @@ sign-off run is `route-7`, from before the closure work.
 | Top's own cells (routed) | about 16,000 | 39,909, of them 3,290 hold and 671 balancing buffers | `route-9` |
 | Coverage, lines and branches | 90% | partition 3 of 3 items pass; top 3 of 3 (CI) | sign-off `coverage` |
 | Mutants | 85% and 70% (control) | top 30 of 30 and 18 of 20; partition 27 of 30 and 18 of 20 | sign-off `mutants` (bench of commit 4cf1520) |
-| Scan shift, every chain | passes | not run on `route-8` and `route-9` (passed on `route-5` and `route-7`) | `scripts/scan_shift` |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | `route-8`, `route-9`, `scripts/scan_shift` |
 
 ## Closed and open
 
