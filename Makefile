@@ -1,5 +1,5 @@
 LEVEL ?= ppr_channel
-NUM_THREADS ?= 8
+NUM_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 BUILD = build/$(LEVEL)
 CONFIG = flow/$(LEVEL).cfg.tcl
@@ -52,7 +52,7 @@ endef
 COMMON = flow/common.tcl flow/libraries.tcl
 
 .PHONY: synth floorplan scan pdn gplace stitch place cts groute route eco finish views image \
-	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-function-partition ci-early ci-checks model signoff clean
+	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-function-partition ci-early ci-checks model signoff release clean
 
 # FLOW
 synth:
@@ -205,14 +205,32 @@ OWN_CHECKS = \
 	"scripts/floorplan_check dampier_ppr build/dampier_ppr/final.odb" \
 	"scripts/ir_drop $(PARTITION) build/$(PARTITION)/final.odb"
 
+# The partition's sign-off runs beside the top's flow, and the own checks
+# beside the top's sign-off; each sign-off's output follows once it ends.
+# SIGNOFF_FLAGS passes --release or --record to both levels' runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) finish views LEVEL=$(PARTITION) VIEWS_FROM=finish
-	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish
+	@mkdir -p build/signoff
 	failed=0; \
-	signoff run signoff/$(PARTITION).toml --out build/signoff/$(PARTITION) || failed=1; \
-	signoff run signoff/dampier_ppr.toml --out build/signoff/dampier_ppr || failed=1; \
-	for check in $(OWN_CHECKS); do sh -c "$$check" || failed=1; done; \
+	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
+	    > build/signoff/$(PARTITION).log 2>&1 & partition=$$!; \
+	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish || failed=1; \
+	wait $$partition || failed=1; \
+	cat build/signoff/$(PARTITION).log; \
+	if [ $$failed = 0 ]; then \
+	    signoff run signoff/dampier_ppr.toml $(SIGNOFF_FLAGS) --out build/signoff/dampier_ppr \
+	        > build/signoff/dampier_ppr.log 2>&1 & top=$$!; \
+	    for check in $(OWN_CHECKS); do sh -c "$$check" || failed=1; done; \
+	    wait $$top || failed=1; \
+	    cat build/signoff/dampier_ppr.log; \
+	fi; \
 	exit $$failed
+
+# Release: the same run with the release bars, recorded in runs/signoff.csv.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 clean:
 	rm -rf $(BUILD)

@@ -65,6 +65,12 @@ proc read_constraints {mode {sdc ""}} {
     }
 
     source $platform/setRC.tcl
+    # Clock wires are estimated on M5, as the trees route on M4 and up. The
+    # platform's average clock wire (51 ohm/um against M5's 19) had the
+    # balancing at the tree stage align the top's own leaves to the partitions'
+    # pins 82 ps too late, so they came out early once extracted (route-9:
+    # port registers at 453 ps against a mean of 529 ps at SS).
+    set_wire_rc -clock -layer M5
 }
 
 proc set_layers {} {

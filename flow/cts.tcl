@@ -74,9 +74,7 @@ proc nearest_register_net {iterm partners} {
 }
 
 # CLOCK TREE
-# Clock wires are estimated on M5, whose resistance is far below the
-# platform's average clock wire.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on M5 (read_constraints).
 repair_clock_inverters
 set tree_nets {}
 if {$cts_trunk_driver ne ""} {

@@ -169,6 +169,16 @@ standard-cell area of the level without taps.
      - 0 in the router; sign-off fails (ECO routing)
      - 24,861
      - 3,755
+   * - ``route-9``
+     - ``dampier_ppr``
+     - routed, finish-stage extraction (no sign-off run)
+     - -18.6
+     - -267.5
+     - -19.3
+     - 0
+     - 0 in the router; not signed off
+     - 39,909
+     -
 
 Records:
 
@@ -193,3 +203,5 @@ Records:
 - ``route-8.rst``: the partition rebuilt for closure (read tap, RTL names,
   START during a retest, register-file grid, fixed outline, ECO stage) and
   signed off.
+- ``route-9.rst``: the top rebuilt on ``route-8``'s views with the scripted
+  trunk, flat timing and the flat clock table (not signed off).
