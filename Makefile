@@ -52,7 +52,7 @@ endef
 COMMON = flow/common.tcl flow/libraries.tcl
 
 .PHONY: synth floorplan scan pdn gplace stitch place cts groute route eco finish views image \
-	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-function-partition ci-early ci-checks model signoff release clean
+	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-function-partition ci-early ci-checks model signoff release record clean
 
 # FLOW
 synth:
@@ -207,16 +207,18 @@ OWN_CHECKS = \
 
 # The partition's sign-off runs beside the top's flow, and the own checks
 # beside the top's sign-off; each sign-off's output follows once it ends.
-# SIGNOFF_FLAGS passes --release or --record to both levels' runs.
+# SIGNOFF_FLAGS passes --release to both levels' runs. Each sub-make names
+# its level's SDC files, since make passes the caller's on.
 SIGNOFF_FLAGS ?=
+LEVEL_SDC = FUNC_SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc
 
 signoff:
-	$(MAKE) finish views LEVEL=$(PARTITION) VIEWS_FROM=finish
+	$(MAKE) finish views LEVEL=$(PARTITION) VIEWS_FROM=finish $(call LEVEL_SDC,$(PARTITION))
 	@mkdir -p build/signoff
 	failed=0; \
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
 	    > build/signoff/$(PARTITION).log 2>&1 & partition=$$!; \
-	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish || failed=1; \
+	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish $(call LEVEL_SDC,dampier_ppr) || failed=1; \
 	wait $$partition || failed=1; \
 	cat build/signoff/$(PARTITION).log; \
 	if [ $$failed = 0 ]; then \
@@ -228,9 +230,17 @@ signoff:
 	fi; \
 	exit $$failed
 
-# Release: the same run with the release bars, recorded in runs/signoff.csv.
+# The release: the same run with the release bars. Its record check compares
+# the figures with runs/signoff.csv, which 'make record' renews from the built
+# levels (a run with --record cannot also be a release run).
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+RECORD_CHECKS = bench,size,placement,routing,slack,exceptions
+
+record:
+	signoff run signoff/$(PARTITION).toml --record --only $(RECORD_CHECKS) --out build/signoff/record-$(PARTITION)
+	signoff run signoff/dampier_ppr.toml --record --only $(RECORD_CHECKS) --out build/signoff/record-dampier_ppr
 
 clean:
 	rm -rf $(BUILD)
