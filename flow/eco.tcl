@@ -30,9 +30,14 @@ report_stage routed
 # old wire beside its new guides (821,033 violations, route-8).
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# The database is never written after an extraction, which reorders the
+# wires and drops the router's patches: an ECO database written so gave
+# 8,188 Min_Area markers on M2, stacked vias written as two via names at one
+# point, and two M2 wires lost from the stream (route-8). When the routed
+# timing meets, the routed database is taken as it stands.
 if {$worst_setup >= 0 && $worst_hold >= 0} {
     puts "ECO: routed timing meets (setup $worst_setup ps, hold $worst_hold ps), nothing to repair"
-    write_stage eco
+    file copy -force $build/route.odb $build/eco.odb
     exit
 }
 
@@ -68,9 +73,6 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-# No separate pin_access here: with it in the same session the router wrote
-# stacked vias as two via names at one point, and the stream lost two wires of
-# route-8 (LVS).
 global_route -congestion_report_file $build/reports/eco.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 20
 detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
@@ -81,9 +83,9 @@ if {$violations > 0} {
 check_antennas -report_file $build/reports/eco.antenna.rpt
 global_connect
 check_placement -verbose
+write_stage eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
 report_stage eco
-write_stage eco
