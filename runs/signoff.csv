@@ -1,4 +1,9 @@
 name,figure,value
+dampier_ppr,bench_analysis_records_per_kcycle,511
+dampier_ppr,bench_compare_bursts_per_kcycle,1000
+dampier_ppr,bench_cycles,160531
+dampier_ppr,bench_workload_from_ns,5661.3
+dampier_ppr,bench_workload_to_ns,35060.3
 ppr_channel,bench_analysis_records_per_kcycle,511
 ppr_channel,bench_compare_bursts_per_kcycle,1000
 ppr_channel,bench_cycles,160531
