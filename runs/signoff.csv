@@ -4,6 +4,17 @@ dampier_ppr,bench_compare_bursts_per_kcycle,1000
 dampier_ppr,bench_cycles,160531
 dampier_ppr,bench_workload_from_ns,5661.3
 dampier_ppr,bench_workload_to_ns,35060.3
+dampier_ppr,cell_area_um2,5093.83
+dampier_ppr,core_area_um2,78083.2
+dampier_ppr,die_area_um2,79820.5
+dampier_ppr,excepted_endpoints,298
+dampier_ppr,exceptions,16
+dampier_ppr,hold_slack_ns,-0.035436
+dampier_ppr,max_delays_ns,1.413
+dampier_ppr,period_ns,0.943
+dampier_ppr,setup_slack_ns,-0.153185
+dampier_ppr,synth_cells,27108
+dampier_ppr,wire_length_um,588055
 ppr_channel,bench_analysis_records_per_kcycle,511
 ppr_channel,bench_compare_bursts_per_kcycle,1000
 ppr_channel,bench_cycles,160531
