@@ -5,11 +5,6 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_layers
 set_dont_use_cells $place_flavors
-foreach cell $cts_hold_delay_cells {
-    foreach flavor $place_flavors {
-        unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_$flavor]
-    }
-}
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
@@ -47,6 +42,14 @@ foreach inst [$block getInsts] {
 }
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# The kit's delay cells serve the hold repair only: allowed from the start,
+# they became the slew repair's wire buffers (two HB1xp67 of 100 and 134 ps
+# on lane 0's table address, -153.2 ps after the ECO in release 1.0).
+foreach cell $cts_hold_delay_cells {
+    foreach flavor $place_flavors {
+        unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_$flavor]
+    }
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
 set changed {}
