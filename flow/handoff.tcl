@@ -17,15 +17,17 @@ proc check_written {files} {
 # One corner a session, as in flow/views.tcl: with several loaded, every
 # model takes the slow corner's clock-to-output.
 if {$::env(HANDOFF_VIEW) eq "liberty"} {
-    set corner $::env(CORNER)
-    open_stage final $corner
+    # The top's SDC sets a global 'corner' of its own while it reads the
+    # session's libraries, so this session's corner has a name of its own.
+    set view_corner $::env(CORNER)
+    open_stage final $view_corner
 
     # write_timing_model counts the driving cell of the clock ports into every
     # arc, so the model is written from a copy of the SDC without driving cells.
     set input [open constraints/$level.func.sdc]
     set text [read $input]
     close $input
-    set sdc $build/handoff.$corner.sdc
+    set sdc $build/handoff.$view_corner.sdc
     set output [open $sdc w]
     foreach line [split $text "\n"] {
         if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -37,11 +39,11 @@ if {$::env(HANDOFF_VIEW) eq "liberty"} {
     set_propagated_clock [all_clocks]
 
     # ASAP7 has one set of extraction rules, so TT reads the SS file.
-    read_spef $build/final.[dict get {ss ss tt ss ff ff} $corner].spef
+    read_spef $build/final.[dict get {ss ss tt ss ff ff} $view_corner].spef
     set_clock_latency -source 0 [all_clocks]
-    set model $handoff/${top_module}_$corner.lib
+    set model $handoff/${top_module}_$view_corner.lib
     file delete $model
-    write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $model
+    write_timing_model -library_name ${top_module}_$view_corner -cell_name $top_module $model
     check_written $model
 }
 
