@@ -556,16 +556,20 @@ These figures rest on a typical-only model or on an abstract:
 Open items
 ----------
 
-- The top has not been signed off since ``route-7``. At ``route-9`` the flow
-  reads setup -18.6 ps and hold -19.3 ps on extracted routing, on the return
-  bus's middle stage and lane 0's scan inputs, and flat timing agrees
-  (``route-9.rst``).
-- ``clk_core`` skew at SS, flat: 141.8 ps against 100 ps (``route-9``); the
-  insertion (594.8 ps) and the skew at FF (58.6 ps) meet their limits.
-- IR drop at both levels (Power). The partition's power and IR checks of the
-  sign-off command refuse the locked ``macro_mw`` of 0.0.
-- The partition's ``route-8`` fails the routing rules, DRC and LVS after the
-  ECO stage's second routing; the stage is fixed and not yet rebuilt.
+- Release 1.0 (``runs/release-1.0.rst``) signs off neither level. The top
+  reads setup -153.2 ps at SS on lane 0's table address after its ECO stage,
+  whose slew repair used the kit's delay cells as wire buffers (-4.7 ps
+  before the stage); the stage is fixed and the top not yet rebuilt with it.
+  Shift-mode hold on the read-tap inputs (-35.4 ps at FF) is not repaired by
+  the flow, and ``scan_out[7]`` misses its functional-mode budget by
+  33.3 ps.
+- ``clk_core`` skew at SS, flat: 102.8 ps against 100 ps (release 1.0); the
+  insertion (537.3 ps) and the skew at FF (66.0 ps) meet their limits.
+- IR drop: the top's sign-off reads 0.50% (VDD) and 0.48% (VSS), with the
+  partitions drawing only what their timing views state. The partition's
+  power and IR checks of the sign-off command refuse the locked
+  ``macro_mw`` of 0.0, and the own stand-in reads 0.81% and 1.03% at twice
+  the workload's power.
 - The length and the number of inversions of each scan chain are in no run
   record yet.
 - No capture mode (``test_mode`` at 1, ``scan_en`` at 0) is constrained or

@@ -179,6 +179,26 @@ standard-cell area of the level without taps.
      - 0 in the router; not signed off
      - 39,909
      -
+   * - ``release-1.0``
+     - ``ppr_channel``
+     - signed off with the release bars (power and IR refused, ``tool:``)
+     - +36.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 24,624
+     - 3,738
+   * - ``release-1.0``
+     - ``dampier_ppr``
+     - signed off with the release bars (fails slack, electrical, clocks)
+     - -153.2
+     - -450.3
+     - -35.4 (shift)
+     - 0
+     - 0
+     - 39,066
+     - 5,094
 
 Records:
 
@@ -205,3 +225,7 @@ Records:
   signed off.
 - ``route-9.rst``: the top rebuilt on ``route-8``'s views with the scripted
   trunk, flat timing and the flat clock table (not signed off).
+- ``cts-6.rst``: the clock wire estimate behind the top's flat skew, and its
+  fix tried on ``route-9``'s placement.
+- ``release-1.0.rst``: both levels built from a clean clone and signed off
+  with the release bars; own checks, gate table, pictures and hand-off.

@@ -14,90 +14,97 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after routing](runs/dampier_ppr_layout.png)
 
-The top of run `route-9` after routing, fill left out: cells shaded by
+The top of release 1.0 after routing, fill left out: cells shaded by
 module, the four partitions along the south edge, the fail-row SRAMs upright
 in the north band, the `clk_core` trunk (red) and the clock gates (yellow).
-The partition's picture is `runs/ppr_channel_layout.png` (run `route-8`).
+The partition's picture is `runs/ppr_channel_layout.png` (release 1.0).
 
-**The design is not signed off.** Neither level has a SIGNOFF PASS, and
-release 1.0 has not been made: its run (`make signoff` from a clean checkout
-and `signoff run --release` on each level) has not been run. What is open is
-listed below and in `signoff/pending`.
+**The design is not signed off.** Release 1.0 is commit 67175ba: both levels
+built in an empty folder from a clean clone (continued in that folder through
+the two flow fixes the build asked for) and judged by `signoff run --release`;
+`runs/release-1.0.rst` records the commands and the verdicts. Neither level
+has a SIGNOFF PASS. The partition passes every check that the command can
+run and fails only power and IR, which the command refuses to run on the
+locked `macro_mw` of 0.0 (`tool:` rows). The top fails slack, electrical,
+clocks (clock-pin slew at TT on 10 pins), sdc (a `tool:` row), ir (only a
+pending row with nothing left under it), levels (the partition's verdict)
+and record (two figures that its record run left out). What is open is
+listed below and in `signoff/pending`. Commits after 67175ba fix the ECO
+stage and the hand-off script; no build carries them yet.
 
 ## Targets
 
-Figures come from run `route-8` (the partition, built with the flow of commit
-2b16f5b and signed off in full with `--record`) and run `route-9` (the top,
-built with the flow of commit 1f2f283 on `route-8`'s views; flow figures and
-own checks, its sign-off run has not been made). The bench, coverage and
-mutant figures are those of commit 4cf1520. The top's last full
-sign-off run is `route-7`, from before the closure work.
+Figures come from release 1.0 (commit 67175ba; sign-off with the release
+bars, own checks on the same build), except where the Run column names
+another run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +4.7 ps (sign-off, both modes) | `route-8` |
-| Hold at SS and FF, partition | met | +5.1 ps (sign-off) | `route-8` |
-| Setup and hold, top | met | setup -18.6 ps at SS, hold -19.3 ps (flow, extracted; open) | `route-9` |
-| Setup and hold, flat across both levels | met | func: setup -20.3 ps at SS, hold -19.3 ps at SS and -12.8 ps at FF (open); read tap met at SS and FF; shift met | `route-9`, `scripts/flat_timing` |
-| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 594.8 ps at SS, 335.7 ps at FF | `route-9`, `scripts/clock_table` |
-| `clk_core` skew, flat | 100 ps or less | 141.8 ps at SS (open), 58.6 ps at FF | `route-9`, `scripts/clock_table` |
-| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 264.4 to 295.5 ps, skew 29.9 ps at SS; 20.8 ps at FF | `route-9`, `scripts/clock_table` |
-| Gate enables on propagated clocks | met | all ten gates at SS and FF (least +234.7 ps setup, +150.0 ps hold) | `route-9`, `scripts/clock_table`, `runs/gate_table.rst` |
-| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% | `route-9`, `scripts/gated_share` |
-| SLVT share of cells | 25% or less | 0% | `route-9`, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.1% of the scan netlist at the floorplan, 56.1% after placement (open) | `route-8`, `scripts/utilization` |
-| Starting utilization, top | 50% | 50.6% | `route-9`, `scripts/utilization` |
+| Setup at SS, 5% OCV, partition | met | +36.6 ps (sign-off, both modes, all corners) | release 1.0 |
+| Hold at SS, TT and FF, partition | met | +3.9 ps (sign-off) | release 1.0 |
+| Setup, top | met | -153.2 ps at SS on 7 endpoints, lane 0's table address after the ECO stage (routed before it: -4.7 ps); `scan_out[7]` -33.3 ps (open) | release 1.0 |
+| Hold, top | met | func +1.0 ps (FF); shift -35.4 ps at FF on 280 read-tap inputs (open) | release 1.0 |
+| Setup and hold, flat across both levels | met | func: setup -165.1 ps at SS (open, the ECO fault), hold +17.7 ps at SS and +0.6 ps at FF; shift: setup met, hold -9.8 ps at FF on 5 host inputs (open); the read tap meets setup and hold in both modes | release 1.0, `scripts/flat_timing` |
+| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 537.3 ps at SS, 319.4 ps at FF | release 1.0, `scripts/clock_table` |
+| `clk_core` skew, flat | 100 ps or less | 102.8 ps at SS (open; 141.8 ps in `route-9`), 66.0 ps at FF | release 1.0, `scripts/clock_table` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 262.9 to 295.0 ps, skew 31.0 ps at SS; 21.5 ps at FF | release 1.0, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | all ten gates at SS and FF | release 1.0, `scripts/clock_table` |
+| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | release 1.0, `scripts/gated_share` |
+| SLVT share of cells | 25% or less | 0% | release 1.0, `scripts/slvt_share` |
+| Starting utilization, partition | 54% | 54.1% of the scan netlist at the floorplan; 56.1% after placement (open) | release 1.0, `scripts/utilization` |
+| Starting utilization, top | 50% | 50.6% | release 1.0, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
-| Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 (sign-off); 79,821 um2 | `route-8`, `route-9` |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), 0.54% and 0.52% in an IR-only run with the new grid; top: 0.58% and 0.56% in an IR-only run on `route-7` with the new grid; last sign-off 5.13% (open) | `route-8`, `route-7`, `runs/*_ir_after.png` |
-| Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` |
-| Analysis throughput | 500 records per kcycle | 511 | bench `workload` |
-| Cells per partition (routed) | about 22,000 | 24,861 (21,791 after synthesis) | `route-8` |
-| Top's own cells (routed) | about 16,000 | 39,909, of them 3,290 hold and 671 balancing buffers | `route-9` |
-| Coverage, lines and branches | 90% | partition 3 of 3 items pass; top 3 of 3 (CI) | sign-off `coverage` |
-| Mutants | 85% and 70% (control) | top 30 of 30 and 18 of 20; partition 27 of 30 and 18 of 20 | sign-off `mutants` (bench of commit 4cf1520) |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | `route-8`, `route-9`, `scripts/scan_shift` |
+| Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.81% and 1.03% at an activity that draws twice the workload's power (open); top: 0.50% (VDD) and 0.48% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | release 1.0 |
+| Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
+| Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
+| Cells per partition (routed) | about 22,000 | 24,624 (21,791 after synthesis) | release 1.0 |
+| Top's own cells (routed) | about 16,000 | 39,066 (27,108 after synthesis) | release 1.0 |
+| Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
+| Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | release 1.0, `scripts/scan_shift` |
 
 ## Closed and open
 
-Closed in this round (the closure issue's classes):
+Closed for release 1.0:
 
-- The read tap counts from the partition's `clk_ch` mean at both levels; its
-  delay chains are gone, flat timing meets the tap at SS and FF, and the
-  partition's slew limit passes (design review S4, `route-8`, `route-9`).
-- The RTL proof passes at the partition: synthesis maps register arrays word
-  by word (`route-8`).
-- A `START` during a retest no longer loads its settings into the retest
-  (design review S5, bench run `retest_start`).
-- The `clk_core` trunk is built by script (`flow/trunk.tcl`, `cts-5`):
-  insertion 594.8 ps against 646.9 ps, skew 141.8 ps at SS and 58.6 ps at FF
-  against 197.0 ps and 133.7 ps, and half the hold buffers (3,290 against
-  6,944).
-- The power grids are redesigned from their currents (`runs/*_ir_*.png`).
-- The log gate follows its thresholds in the bench (`thresholds`), which now
-  kills mutant 98; four more mutants are killed and the rest have written
-  reasons (`tb/README.md`).
+- The partition passes every check that the command runs with the release
+  bars: routing, DRC and LVS pass again, since the ECO stage no longer writes
+  its database after an extraction (which reordered the wires and dropped the
+  router's patches in `route-8`).
+- The clock wires are estimated on M5 in every session (`runs/cts-6.rst`):
+  the platform's 51 ohm/um had the top's own leaves balanced 82 ps too late.
+  Flat `clk_core` skew at SS fell from 141.8 ps to 102.8 ps and the latest
+  arrival from 594.8 ps to 537.3 ps.
+- Earlier in this round: the read tap counts from the partition's `clk_ch`
+  mean (design review S4), the RTL proof passes at the partition, a `START`
+  during a retest no longer loads its settings into the retest (S5), the
+  `clk_core` trunk is built by script (`cts-5`), the power grids are
+  redesigned from their currents, and the log gate follows its thresholds.
 - Hand-off views (`make handoff`), the gate table (`make gate-table`),
   integration notes (`doc/integration.rst`) and layout pictures by module
   (`make picture`).
 
 Open (each stands in `signoff/pending`):
 
-- The top has not been signed off since `route-7`; `route-9`'s figures are
-  the flow's and our own checks'. Setup -18.6 ps and hold -19.3 ps remain,
-  on the return bus's middle stage and lane 0's scan inputs.
-- The ECO stage (`flow/eco.tcl`) first ran at the partition, where its second
-  routing wrote stacked vias that the stream and the rules read wrongly
-  (`route-8`: routing, DRC and LVS fail), and at the top, where it judged an
-  extraction that it had not read back. Both faults are fixed in the script;
-  neither level has been built with the fixed stage.
-- `clk_core` skew at SS (141.8 ps against 100 ps).
+- The top's setup: the ECO stage let its slew repair use the kit's delay
+  cells as wire buffers, which cost lane 0's table address 150 ps (-4.7 ps
+  routed, -153.2 ps after the ECO) and broke the slew limit on 130 pins.
+  `flow/eco.tcl` now allows them for the hold repair only (commit after the
+  release); the top has not been rebuilt with it.
+- The top's shift-mode hold on the read-tap inputs (-35.4 ps at FF): the
+  flow repairs hold in the functional mode only, where the tap counts from
+  the partition's `clk_ch` mean; the shift mode counts from the scan clock's
+  mean.
+- `scan_out[7]` in the functional mode (-33.3 ps): its budget counts from the
+  `clk_ch3` port's edge, since the command's mean arrival leaves the
+  partitions out, while the chain ends 270 ps deep in the partition.
+- `clk_core` skew at SS (102.8 ps against 100 ps), and one clock leaf drives
+  34 pins against a fanout limit of 32.
 - The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows); `scripts/ir_drop` stands in and reads
-  0.81% and 1.02% at a default activity that draws twice the workload's
-  power.
-- The partition's utilization after placement (56.1%).
-- Release 1.0 and its run are not made.
+  `macro_mw` of 0.0 (`tool:` rows, tried again with signoff 1.6d);
+  `scripts/ir_drop` stands in.
+- The partition's utilization after placement.
 
 ## Layout
 
@@ -139,6 +146,8 @@ for the register files; `scripts/ir_drop` stands in.
     make finish LEVEL=dampier_ppr VIEWS_FROM=finish
                                        # the top, on the routed partition's views
     make signoff                       # both levels to GDS, sign-off and own checks
+    make record                        # renew runs/signoff.csv from the built levels
+    make release                       # make signoff with the release bars (after make record)
     make handoff                       # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
     make gate-table RUN=...            # insertion, skew and enable slack per gate
     make picture LEVEL=...             # layout picture by module
