@@ -12,8 +12,10 @@ dampier_ppr,exceptions,16
 dampier_ppr,hold_slack_ns,-0.035436
 dampier_ppr,max_delays_ns,1.413
 dampier_ppr,period_ns,0.943
+dampier_ppr,power_mw,29.6256
 dampier_ppr,setup_slack_ns,-0.153185
 dampier_ppr,synth_cells,27108
+dampier_ppr,timed_endpoints,30010
 dampier_ppr,wire_length_um,588055
 ppr_channel,bench_analysis_records_per_kcycle,511
 ppr_channel,bench_compare_bursts_per_kcycle,1000
