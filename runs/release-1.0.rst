@@ -268,8 +268,11 @@ Not run
 
 - A second clean build of the release commit: the build's identity with a
   clean run rests on the content-keyed stages (above).
-- The fixed ECO stage on this routing: a trial was started on the top's
-  ``route.odb`` and stopped during its second routing, to leave memory to the
-  release's sign-off run (the machine's local CI had lost a compiler to a bus
-  error under that load).
-
+- The fixed ECO stage as part of a build. A trial of it (``b2f7596``'s
+  ``flow/eco.tcl``, 8 threads, in a scratch folder on this build's
+  ``route.odb``) ran after the release: 37 new or resized cells, no delay
+  cell as a wire buffer, the second routing clean, and then setup -27.7 ps
+  (``scan_out[7]``; lane 0's table address -12.2 ps) and hold -5.1 ps,
+  against -4.7 ps and +3.5 ps before the stage. Routing every net again moves
+  more slack than the repair gains; the next step is to route only the nets
+  that the repair touched.
