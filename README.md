@@ -91,7 +91,9 @@ Open (each stands in `signoff/pending`):
   cells as wire buffers, which cost lane 0's table address 150 ps (-4.7 ps
   routed, -153.2 ps after the ECO) and broke the slew limit on 130 pins.
   `flow/eco.tcl` now allows them for the hold repair only (commit after the
-  release); the top has not been rebuilt with it.
+  release); the top has not been rebuilt with it. A scratch trial of the fixed
+  stage on the release's routing read -27.7 ps and -5.1 ps of hold after
+  routing every net again (`runs/release-1.0.rst`).
 - The top's shift-mode hold on the read-tap inputs (-35.4 ps at FF): the
   flow repairs hold in the functional mode only, where the tap counts from
   the partition's `clk_ch` mean; the shift mode counts from the scan clock's
