@@ -21,7 +21,7 @@ LEVEL_VIEWS =
 else
 LEVEL_VIEWS = $(PARTITION_VIEWS)
 endif
-TIMING = $(FUNC_SDC) $(LEVEL_VIEWS)
+TIMING = $(FUNC_SDC) $(LEVEL_VIEWS) $(if $(LEVEL_VIEWS),constraints/partition_insertion.tcl)
 
 # A stage runs again only when the checksum of its scripts, its sections of the
 # level's settings, its input files and the check mode differs from the one
@@ -89,8 +89,9 @@ cts: place
 	    COMMON|CLOCK TREE,$(OPENROAD) flow/cts.tcl)
 
 groute: cts
-	$(call stage,groute,$(BUILD)/groute.odb,flow/groute.tcl $(COMMON) $(BUILD)/cts.odb $(TIMING), \
-	    COMMON|CLOCK TREE|ROUTING,$(OPENROAD) flow/groute.tcl)
+	$(call stage,groute,$(BUILD)/groute.odb,flow/groute.tcl $(if $(LEVEL_VIEWS),flow/shift_hold.tcl $(SHIFT_SDC)) \
+	    $(COMMON) $(BUILD)/cts.odb $(TIMING),COMMON|CLOCK TREE|ROUTING, \
+	    $(OPENROAD) flow/groute.tcl $(if $(LEVEL_VIEWS),&& $(OPENROAD) flow/shift_hold.tcl))
 
 route: groute
 	$(call stage,route,$(BUILD)/route.odb,flow/route.tcl $(COMMON) $(BUILD)/groute.odb $(TIMING), \
@@ -106,8 +107,8 @@ GDS_ENV = LYT_FILE=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt LEF_FILES="$(I
 
 # The last misses are repaired on the routed and extracted database.
 eco: route
-	$(call stage,eco,$(BUILD)/eco.odb,flow/eco.tcl $(COMMON) $(BUILD)/route.odb $(TIMING), \
-	    COMMON|CLOCK TREE|ECO,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/eco.odb,flow/extract.tcl flow/eco.tcl $(COMMON) $(BUILD)/route.odb $(TIMING), \
+	    COMMON|CLOCK TREE|ECO,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,$(BUILD)/final.gds,flow/finish.tcl flow/gds.py $(COMMON) $(BUILD)/eco.odb \

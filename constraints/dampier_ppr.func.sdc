@@ -49,42 +49,9 @@ set_output_delay {*}$core -min 0 $dfi_outputs
 # Every clk_ch register sits in a partition, and the mean arrival of sourced sdc.tcl leaves macros out, so at this
 # level it would count the tap from the clk_ch port's edge, about 280 ps (SS) before the registers' mean that the
 # budget names. The budget therefore counts from the partition's clk_ch pin plus the mean insertion behind it, as
-# the partition's timing view states it in its clock tree path (the mean of the earliest and latest register).
-proc partition_clock_insertion {corner pin} {
-  # Before the partition has views (an early check on the synthesized netlist) it is a black box without arcs,
-  # and no tap path is timed.
-  set view build/ppr_channel/views/ppr_channel_$corner.lib
-  if {![file exists $view]} {
-    return 0.0
-  }
-  set channel [open $view]
-  set text [read $channel]
-  close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  set end [string first "pin(\"" $text [expr {$start + 1}]]
-  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set values [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $body]
-  if {[llength $values] != 4} {
-    error "no clock tree path for $pin in the $corner view of ppr_channel"
-  }
-  return [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
-}
-# A session with one corner takes that corner's view. With several (the flow), the fast view bounds the minimum and
-# the slow view the maximum.
-set tap_corners {}
-foreach library [get_libs *] {
-  if {[regexp {_(SS|TT|FF)_nldm} [get_name $library] match corner]} {
-    lappend tap_corners [string tolower $corner]
-  }
-}
-set tap_corners [lsort -unique $tap_corners]
-if {[llength $tap_corners] == 1} {
-  set tap_early [partition_clock_insertion $tap_corners clk_ch]
-  set tap_late $tap_early
-} else {
-  set tap_early [partition_clock_insertion ff clk_ch]
-  set tap_late [partition_clock_insertion ss clk_ch]
-}
+# the partition's timing view states it (constraints/partition_insertion.tcl).
+source constraints/partition_insertion.tcl
+lassign [partition_insertion clk_ch] tap_early tap_late
 foreach channel {0 1 2 3} {
   set tap_inputs [get_ports "tap_ch${channel}_rddata\[*\] tap_ch${channel}_rddata_valid"]
   set tap_pin [get_pins u_channel$channel/clk_ch]
@@ -121,10 +88,13 @@ foreach channel {0 1 2 3} {
   set_input_delay {*}$core -min 0 [get_ports "scan_in\[$core_chain\]"]
   set_output_delay {*}$core -max 100 [get_ports "scan_out\[$core_chain\]"]
   set_output_delay {*}$core -min 0 [get_ports "scan_out\[$core_chain\]"]
-  set_input_delay {*}[at_mean_arrival clk_ch$channel] -max 100 [get_ports "scan_in\[$channel_chain\]"]
-  set_input_delay {*}[at_mean_arrival clk_ch$channel] -min 0 [get_ports "scan_in\[$channel_chain\]"]
-  set_output_delay {*}[at_mean_arrival clk_ch$channel] -max 100 [get_ports "scan_out\[$channel_chain\]"]
-  set_output_delay {*}[at_mean_arrival clk_ch$channel] -min 0 [get_ports "scan_out\[$channel_chain\]"]
+  # The channel chain starts and ends on partition registers, so its budget counts from the partition's registers
+  # as the read taps' does (release 1.0 counted from the clk_ch port edge, 33 ps short on scan_out[7]).
+  set chain_end [list -clock clk_ch$channel -reference_pin [get_pins u_channel$channel/clk_ch]]
+  set_input_delay {*}$chain_end -max [expr {100 + $tap_late}] [get_ports "scan_in\[$channel_chain\]"]
+  set_input_delay {*}$chain_end -min $tap_early [get_ports "scan_in\[$channel_chain\]"]
+  set_output_delay {*}$chain_end -max [expr {100 - $tap_late}] [get_ports "scan_out\[$channel_chain\]"]
+  set_output_delay {*}$chain_end -min [expr {-$tap_early}] [get_ports "scan_out\[$channel_chain\]"]
 }
 set_input_delay {*}$core -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[8]}]

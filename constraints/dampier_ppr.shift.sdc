@@ -66,6 +66,11 @@ set data_inputs [get_ports {host_ch*_row[*] host_ch*_col[*] tap_ch*_rddata[*] ta
   ret_in_valid}]
 set_input_delay {*}$scan -max 2000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
+# The read taps reach only D inputs of the partitions' scan flops, which take their scan input in this mode, so
+# nothing that they carry is captured. Flat, with the partitions' netlists, every tap path in this mode ends
+# unconstrained on such a D pin (route-10). The partitions' timing views keep those hold checks without the mode
+# (release 1.0 read misses of up to 35 ps at FF on them), so hold is not checked from the taps in this mode.
+set_false_path -hold -from [get_ports {tap_ch*_rddata[*] tap_ch*_rddata_valid}]
 set data_outputs [get_ports {fence_ready[*] dfi_ch*_row[*] dfi_ch*_col[*] dfi_ch*_wrdata[*] dfi_ch*_wrdata_en
   ret_out_data[*] ret_out_valid}]
 set_output_delay {*}$scan -max 2000 $data_outputs

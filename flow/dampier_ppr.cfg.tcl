@@ -59,6 +59,8 @@ set cts_balance_cell BUFx2_ASAP7_75t_L
 set cts_balance_percentile 0.99                 ;# the target: the west return-bus column (cts-4)
 set cts_balance_tolerance 10                   ;# ps
 set cts_leaf_reach 40                         ;# um from a leaf buffer to its sinks
+set cts_leaf_fanout 32                        ;# sinks a leaf may take when sinks move
+set cts_leaf_offset 15                        ;# um from a leaf buffer to the centre of its sinks
 set cts_trunk_driver u_top_clocks.u_mux_core.u_mux
 set cts_trunk_buffer BUFx12_ASAP7_75t_L
 set cts_trunk_repeat 50.0                       ;# um between trunk buffers, at most
@@ -70,7 +72,9 @@ set cts_trunk_other_clocks {u_top_clocks.u_mux_apb.u_mux}
 
 # ROUTING
 set groute_setup_margin 20                       ;# ps: routing took 20 ps from the repaired paths in route-6
+set shift_hold_margin 10                         ;# ps, in shift mode only
 
 # ECO
 set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
 set eco_hold_margin 3                            ;# ps
+set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again

@@ -9,29 +9,31 @@ set block [ord::get_db_block]
 
 # EXTRACTED TIMING
 # The repair reads the routed wires, not the estimates that the global
-# routing repair closed on (route-7 lost 20 ps between the two). The
-# extraction is written and read back for both corners, as the finish stage
-# does: taken as it stands, it read a hold miss of 113 ps where the SPEF gives
-# 19 ps (route-9).
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+# routing repair closed on (route-7 lost 20 ps between the two). The wires
+# come from the extraction session (flow/extract.tcl) by SPEF for both
+# corners: taken as it stands in this session, extraction read a hold miss of
+# 113 ps where the SPEF gives 19 ps (route-9), and it changes the wires that
+# this session writes. The nets that the repair changes need estimates of
+# their own, so the global routes are estimated first and the SPEF read over
+# them: with the SPEF alone, the repair saw no wire on its new nets and left
+# two BUFx2 wire buffers on lane 0's table address at -35.3 ps (scratch run on
+# release 1.0's routing).
+global_route -congestion_report_file $build/reports/eco.congestion.rpt
+estimate_parasitics -global_routing
+read_spef $build/route.spef
 report_stage routed
 
 # REPAIR
-# Nothing changes when the routed timing meets. Otherwise only new and resized
-# cells move, and the design is routed again from fresh global routes: an
-# incremental route from a new session left the detailed router with every
-# old wire beside its new guides (821,033 violations, route-8).
+# Nothing changes when the routed design meets timing and its electrical
+# limits. Otherwise only new and resized cells move, and only their nets lose
+# their wires and are routed again.
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-# The database is never written after an extraction, which reorders the
-# wires and drops the router's patches: an ECO database written so gave
-# 8,188 Min_Area markers on M2, stacked vias written as two via names at one
-# point, and two M2 wires lost from the stream (route-8). When the routed
-# timing meets, the routed database is taken as it stands.
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-    puts "ECO: routed timing meets (setup $worst_setup ps, hold $worst_hold ps), nothing to repair"
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "ECO: routed slew violations $slew_violations, capacitance violations $capacitance_violations"
+if {$worst_setup >= 0 && $worst_hold >= 0 && $slew_violations == 0 && $capacitance_violations == 0} {
+    puts "ECO: routed design meets (setup $worst_setup ps, hold $worst_hold ps), nothing to repair"
     file copy -force $build/route.odb $build/eco.odb
     exit
 }
@@ -65,20 +67,68 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+global_route -start_incremental
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 puts "ECO: [llength $changed] new or resized cells"
 
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Routing every net again moved the routed top's setup from -4.7 to -27.7 ps
+# (release 1.0's routing, scratch run), so only the nets of new and resized
+# cells are routed again, with those of their neighbours: a neighbour's pin
+# can lose its access beside a new cell, and the router then stops
+# (DRT-1231, partition). If it stops all the same, every net is routed again.
+proc eco_dirty_nets {changed halo} {
+    set block [ord::get_db_block]
+    set halo [expr {round($halo * 1000)}]
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set dirty {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set dirty [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $dirty
+}
+
+set dirty [eco_dirty_nets $changed $eco_neighbour_halo]
+dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -congestion_report_file $build/reports/eco.congestion.rpt
+puts "ECO: [dict size $dirty] nets routed again"
+# A fresh session's incremental routing reports a little congestion that the
+# detailed router clears (route-8, partition), so only its violations count.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 20
-detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+if {[catch {detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "ECO: the detailed router stopped ($message), every net is routed again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -congestion_report_file $build/reports/eco.congestion.rpt
+    repair_antennas -iterations 5 -ratio_margin 20
+    detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+}
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
     flow_failure "detailed routing after the ECO ends with $violations violations"
@@ -92,3 +142,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
 report_stage eco
+puts "ECO: slew violations [sta::max_slew_violation_count], capacitance violations\
+    [sta::max_capacitance_violation_count] after routing"

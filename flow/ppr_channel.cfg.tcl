@@ -60,3 +60,4 @@ set groute_setup_margin 0
 # ECO
 set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
 set eco_hold_margin 3                            ;# ps
+set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again

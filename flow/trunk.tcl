@@ -10,7 +10,8 @@
 #
 # Sourced by cts.tcl; reads cts_trunk_driver, cts_trunk_buffer,
 # cts_trunk_repeat, cts_trunk_spine_offset, cts_trunk_analysis_gate, cts_trunk_log_gate,
-# cts_trunk_test_gates, cts_trunk_other_clocks and cts_leaf_reach.
+# cts_trunk_test_gates, cts_trunk_other_clocks, cts_leaf_reach, cts_leaf_fanout
+# and cts_leaf_offset.
 
 proc trunk_location {inst} {
     set box [$inst getBBox]
@@ -283,12 +284,24 @@ proc sink_distance {iterm net} {
     return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
 }
 
+proc leaf_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc reach_leaves {tree_nets} {
-    global cts_leaf_reach
+    global cts_leaf_reach cts_leaf_fanout cts_leaf_offset cts_trunk_other_clocks
     set block [ord::get_db_block]
+    set other_nets [lmap inst $cts_trunk_other_clocks {[[[$block findInst $inst] findITerm Y] getNet] getName}]
     set reach [expr {round($cts_leaf_reach * 1000)}]
     set moved 0
     set left 0
+    set centred 0
     foreach name $tree_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -303,9 +316,12 @@ proc reach_leaves {tree_nets} {
                     || [sink_distance $iterm $leaf] <= $reach} {
                     continue
                 }
+                # A leaf takes no more sinks than the fanout limit allows (release 1.0: one leaf drove 34 pins
+                # against 32 after this step).
                 set best $leaf
                 foreach other $leaves {
-                    if {[sink_distance $iterm $other] < [sink_distance $iterm $best]} {
+                    if {[sink_distance $iterm $other] < [sink_distance $iterm $best]
+                        && [leaf_loads $other] < $cts_leaf_fanout} {
                         set best $other
                     }
                 }
@@ -319,7 +335,41 @@ proc reach_leaves {tree_nets} {
                 }
             }
         }
-    }
-    puts "Leaf reach: $moved sinks moved to a nearer leaf of their tree net, $left still over $cts_leaf_reach um"
-}
 
+        # A leaf buffer of the other clocks moves to the centre of its sinks when the tree builder left it further
+        # off: release 1.0 drove the APB read data registers from 45 um away, at 61.9 ps of clock slew at TT
+        # against 60 ps. On clk_core the move made the balanced tree's latest leaf 15 ps later (scratch run).
+        if {[lsearch -exact $other_nets $name] < 0} {
+            continue
+        }
+        set offset [expr {round($cts_leaf_offset * 1000)}]
+        foreach leaf $leaves {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal] || [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+            if {!$count} {
+                continue
+            }
+            set driver [[$leaf getFirstOutput] getInst]
+            lassign [$driver getOrigin] driver_x driver_y
+            set x [expr {$sum_x / $count}]
+            set y [expr {$sum_y / $count}]
+            if {abs($driver_x - $x) + abs($driver_y - $y) > $offset} {
+                $driver setLocation $x $y
+                $driver setPlacementStatus PLACED
+                incr centred
+            }
+        }
+    }
+    puts "Leaf reach: $moved sinks moved to a nearer leaf of their tree net, $left still over $cts_leaf_reach um,\
+        $centred leaf buffers moved to the centre of their sinks"
+}

@@ -97,9 +97,9 @@ puts "ANNOTATION $unannotated $partial $joined"
 # Port budgets count from the mean register arrival, so the tree counts as built when the SDC is read.
 set ::clock_tree_built 1
 
-# The top's read taps count from a partition's clk_ch pin, a pin of the macro at the top but a hierarchical pin here,
-# where OpenSTA crashed on it as a reference pin (route-9). The first cell input that its net reaches inside the copy
-# stands for it.
+# The top's read taps and channel chains count from a partition's clk_ch pin, a pin of the macro at the top but a
+# hierarchical pin here, where OpenSTA crashed on it as a reference pin (route-9). The first cell input that its net
+# reaches inside the copy stands for it.
 proc flat_leaf_pin {pin} {
     set copy [lindex [split [get_full_name $pin] /] 0]
     foreach load [get_pins -of_objects [get_nets [get_full_name $pin]]] {
@@ -110,13 +110,20 @@ proc flat_leaf_pin {pin} {
     }
     error "no cell input behind [get_full_name $pin]"
 }
+proc flat_reference_pin {arguments} {
+    set index [lsearch -exact $arguments -reference_pin]
+    if {$index >= 0 && [get_property [lindex $arguments $index+1] is_hierarchical]} {
+        lset arguments $index+1 [flat_leaf_pin [lindex $arguments $index+1]]
+    }
+    return $arguments
+}
 rename set_input_delay flat_set_input_delay
 proc set_input_delay {args} {
-    set index [lsearch -exact $args -reference_pin]
-    if {$index >= 0 && [get_property [lindex $args $index+1] is_hierarchical]} {
-        lset args $index+1 [flat_leaf_pin [lindex $args $index+1]]
-    }
-    flat_set_input_delay {*}$args
+    flat_set_input_delay {*}[flat_reference_pin $args]
+}
+rename set_output_delay flat_set_output_delay
+proc set_output_delay {args} {
+    flat_set_output_delay {*}[flat_reference_pin $args]
 }
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
