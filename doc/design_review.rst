@@ -144,7 +144,10 @@ Bench runs are named by their ``+test`` plusarg in ``tb/``.
        buffer and wire) counts from the mean arrival of its own ``clk_ch``
        registers, as the top's does, and the delay chains are gone. The top's
        timing view of the partition carries the partition's insertion in its
-       clock tree path, so both levels count from the same mean.
+       clock tree path, so both levels count from the same mean. In shift
+       mode the taps reach only D pins of scan flops that take their scan
+       input, so the top checks no hold from them there, and the channel
+       chains' ``func`` budgets count from the partition's registers too.
      - ``scripts/flat_timing``: failed at ``route-6`` and ``route-7``, meets
        the tap at SS and FF at ``route-9``
    * - S5

@@ -276,7 +276,12 @@ the top's constraints therefore count from the partition's ``clk_ch`` pin plus
 the mean insertion behind it, which the partition's timing view states as its
 clock tree path (126 ps at FF for the minimum, 210 ps at SS for the maximum,
 ``route-8``). No delay cells sit on the tap. The PHY's tap data must change no
-earlier than that mean arrival and reach the port within 330 ps after it.
+earlier than that mean arrival and reach the port within 330 ps after it. In
+shift mode nothing on the tap is captured, since the tap registers take their
+scan input, so the top checks no hold from the tap there. The channel chains
+(``scan_in`` and ``scan_out`` of chains 1, 3, 5 and 7) start and end on
+partition registers and count their ``func`` budget from the same point as the
+tap.
 The PHY returns each read's burst with ``tap_ch<c>_rddata_valid`` high
 for one ``clk_ch<c>`` cycle, in the order of the reads, and takes write data
 from ``dfi_ch<c>_wrdata`` while ``dfi_ch<c>_wrdata_en`` is high.

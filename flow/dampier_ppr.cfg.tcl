@@ -71,10 +71,12 @@ set cts_trunk_test_gates u_top_clocks.gate_test%d.u_icg
 set cts_trunk_other_clocks {u_top_clocks.u_mux_apb.u_mux}
 
 # ROUTING
+set groute_slew_margin 10                       ;# percent: the routed SE pins came out up to 1.5 ps over 160 ps in route-10
 set groute_setup_margin 20                       ;# ps: routing took 20 ps from the repaired paths in route-6
 set shift_hold_margin 10                         ;# ps, in shift mode only
 
 # ECO
+set eco_slew_margin 5                           ;# percent, on the routed and extracted wires
 set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
 set eco_hold_margin 3                            ;# ps
 set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again

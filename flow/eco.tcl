@@ -42,7 +42,7 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 # The kit's delay cells serve the hold repair only: allowed from the start,
 # they became the slew repair's wire buffers (two HB1xp67 of 100 and 134 ps

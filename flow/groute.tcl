@@ -15,7 +15,10 @@ estimate_parasitics -global_routing
 report_stage groute
 
 # REPAIR
-repair_design
+# The slew margin leaves room for the difference between the global-route
+# estimates and the routed wires: route-10 met 160 ps here and read up to
+# 161.5 ps on scan-enable pins after detailed routing.
+repair_design -slew_margin $groute_slew_margin
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 global_route -start_incremental

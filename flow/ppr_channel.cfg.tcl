@@ -55,9 +55,11 @@ set cts_balance_tolerance 10                   ;# ps
 set cts_trunk_driver ""
 
 # ROUTING
+set groute_slew_margin 10                       ;# percent: the routed SE pins came out up to 1.5 ps over 160 ps in route-10
 set groute_setup_margin 0
 
 # ECO
+set eco_slew_margin 5                           ;# percent, on the routed and extracted wires
 set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
 set eco_hold_margin 3                            ;# ps
 set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again
