@@ -55,9 +55,12 @@ COMMON = flow/common.tcl flow/libraries.tcl
 	partition-views scan-shift clock-table flat-timing ci-flow ci ci-function ci-function-partition ci-early ci-checks model signoff release record clean
 
 # FLOW
+# Synthesis sums every RTL file: a list taken from the previous synthesis is
+# empty in a new build folder, so the second run always synthesized again.
+# A change to one level's RTL reruns the other's synthesis, whose netlist
+# then comes out the same and stops there.
 synth:
-	$(call stage,synth,$(BUILD)/synth.v,flow/synth.tcl flow/libraries.tcl rtl/$(LEVEL).sv \
-	    $(wildcard rtl/*_pkg.sv) $(shell cat $(BUILD)/synth.files 2>/dev/null), \
+	$(call stage,synth,$(BUILD)/synth.v,flow/synth.tcl flow/libraries.tcl $(wildcard rtl/*.sv), \
 	    COMMON|SYNTHESIS,$(YOSYS) flow/synth.tcl)
 
 floorplan: synth $(if $(LEVEL_VIEWS),partition-views)
@@ -105,10 +108,12 @@ GDS_ENV = LYT_FILE=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt LEF_FILES="$(I
 	DEF_FILE=$(BUILD)/final.def TOP=$(LEVEL) GDS_FILE=$(BUILD)/final.gds GDS_FILES="$(KIT_GDS)" \
 	PARTITION_GDS_FILES="$(PARTITION_GDS)" ALLOW_EMPTY='^fake(ram|regfile)'
 
-# The last misses are repaired on the routed and extracted database.
+# The last misses are repaired on the routed and extracted database, in two
+# rounds: the second repairs what the first round's own routing left.
 eco: route
 	$(call stage,eco,$(BUILD)/eco.odb,flow/extract.tcl flow/eco.tcl $(COMMON) $(BUILD)/route.odb $(TIMING), \
-	    COMMON|CLOCK TREE|ECO,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+	    COMMON|CLOCK TREE|ECO,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl \
+	    && ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 
 finish: eco
 	$(call stage,finish,$(BUILD)/final.gds,flow/finish.tcl flow/gds.py $(COMMON) $(BUILD)/eco.odb \

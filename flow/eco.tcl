@@ -1,5 +1,12 @@
 source flow/common.tcl
-open_stage route {ss ff}
+# The stage runs twice: the first round repairs the routed database, the second
+# repairs what the first round's own routing left (ECO_ROUND=2). In route-11
+# the partition's first round closed hold at +3.5 ps on estimates for the
+# nets it changed, and read -0.9 ps once they were routed and extracted.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "route" : "eco"}]
+set tag [expr {$round == 1 ? "eco" : "eco$round"}]
+open_stage $source {ss ff}
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -18,10 +25,10 @@ set block [ord::get_db_block]
 # them: with the SPEF alone, the repair saw no wire on its new nets and left
 # two BUFx2 wire buffers on lane 0's table address at -35.3 ps (scratch run on
 # release 1.0's routing).
-global_route -congestion_report_file $build/reports/eco.congestion.rpt
+global_route -congestion_report_file $build/reports/$tag.congestion.rpt
 estimate_parasitics -global_routing
-read_spef $build/route.spef
-report_stage routed
+read_spef $build/$source.spef
+report_stage [expr {$round == 1 ? "routed" : "eco[expr {$round - 1}]"}]
 
 # REPAIR
 # Nothing changes when the routed design meets timing and its electrical
@@ -33,8 +40,11 @@ set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 puts "ECO: routed slew violations $slew_violations, capacitance violations $capacitance_violations"
 if {$worst_setup >= 0 && $worst_hold >= 0 && $slew_violations == 0 && $capacitance_violations == 0} {
-    puts "ECO: routed design meets (setup $worst_setup ps, hold $worst_hold ps), nothing to repair"
-    file copy -force $build/route.odb $build/eco.odb
+    puts "ECO: round $round: the design meets (setup $worst_setup ps, hold $worst_hold ps), nothing to repair"
+    if {$source ne "eco"} {
+        file copy -force $build/$source.odb $build/eco.odb
+        file copy -force $build/$source.spef $build/eco.spef
+    }
     exit
 }
 
@@ -72,7 +82,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-puts "ECO: [llength $changed] new or resized cells"
+puts "ECO: round $round: [llength $changed] new or resized cells"
 
 # Routing every net again moved the routed top's setup from -4.7 to -27.7 ps
 # (release 1.0's routing, scratch run), so only the nets of new and resized
@@ -116,24 +126,24 @@ dict for {name net} $dirty {
 puts "ECO: [dict size $dirty] nets routed again"
 # A fresh session's incremental routing reports a little congestion that the
 # detailed router clears (route-8, partition), so only its violations count.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$tag.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 20
-if {[catch {detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $build/reports/$tag.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     puts "ECO: the detailed router stopped ($message), every net is routed again"
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -congestion_report_file $build/reports/eco.congestion.rpt
+    global_route -congestion_report_file $build/reports/$tag.congestion.rpt
     repair_antennas -iterations 5 -ratio_margin 20
-    detailed_route -output_drc $build/reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/reports/$tag.drc.rpt -droute_end_iter 64 -verbose 1
 }
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
     flow_failure "detailed routing after the ECO ends with $violations violations"
 }
-check_antennas -report_file $build/reports/eco.antenna.rpt
+check_antennas -report_file $build/reports/$tag.antenna.rpt
 global_connect
 check_placement -verbose
 write_stage eco
@@ -141,6 +151,6 @@ write_stage eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
-report_stage eco
+report_stage $tag
 puts "ECO: slew violations [sta::max_slew_violation_count], capacitance violations\
     [sta::max_capacitance_violation_count] after routing"
