@@ -128,8 +128,52 @@ puts "ECO: [dict size $dirty] nets routed again"
 # detailed router clears (route-8, partition), so only its violations count.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$tag.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 20
-if {[catch {detailed_route -output_drc $build/reports/$tag.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "ECO: the detailed router stopped ($message), every net is routed again"
+# The detailed router can stop on a pin that lost its access point beside a
+# new cell (DRT-1231): route-10's partition on above_key[147]_reg/SI and
+# route-11's top on u_lane1.read_state[0]_reg/SE, neither a cell that the ECO
+# changed. The wires of that cell's nets and of its neighbours' are then
+# destroyed as well and the routing runs again, up to eco_access_retries
+# times; only then is every net routed again, which took the top an hour.
+proc eco_detailed_route {tag} {
+    global build eco_access_retries eco_neighbour_halo
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        # tee takes the command as a list and substitutes nothing in it.
+        if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/$tag.drc.rpt \
+                -droute_end_iter 64 -verbose 1]} message]} {
+            return 1
+        }
+        if {$attempt >= $eco_access_retries
+            || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+            puts "ECO: the detailed router stopped ($message)"
+            return 0
+        }
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+        if {$iterm eq "NULL"} {
+            puts "ECO: the detailed router stopped on $pin, which the database does not hold"
+            return 0
+        }
+        set inst [$iterm getInst]
+        if {[catch {
+            global_route -start_incremental
+            set dirty [eco_dirty_nets [list $inst] $eco_neighbour_halo]
+            dict for {name net} $dirty {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental -allow_congestion \
+                -congestion_report_file $build/reports/$tag.congestion.rpt
+        } retry_message]} {
+            puts "ECO: routing again around $pin failed ($retry_message)"
+            return 0
+        }
+        puts "ECO: $message on $pin, [dict size $dirty] nets around [$inst getName] routed again"
+    }
+}
+
+if {![eco_detailed_route $tag]} {
+    puts "ECO: every net is routed again"
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

@@ -63,3 +63,4 @@ set eco_slew_margin 5                           ;# percent, on the routed and ex
 set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
 set eco_hold_margin 3                            ;# ps
 set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again
+set eco_access_retries 2                         ;# routings again around a pin without access (DRT-1231)

@@ -200,6 +200,48 @@ standard-cell area of the level without taps.
      - 39,066
      - 5,094
 
+   * - ``route-10``
+     - ``ppr_channel``
+     - signed off without the release bars (fails electrical: 161.5 ps on 11 SE pins; power and IR refused, ``tool:``)
+     - +38.3
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - not recorded
+     - 3,738
+   * - ``route-10``
+     - ``dampier_ppr``
+     - routed and streamed, ECO stage (sign-off cut off with the session)
+     - +5.7
+     - 0
+     - +4.3
+     - 0
+     - 0 in the router
+     - not recorded
+     -
+
+   * - ``route-11``
+     - ``ppr_channel``
+     - signed off without the release bars (only power and IR open, refused, ``tool:``)
+     - +38.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 24,629 (flow)
+     - 3,738
+   * - ``route-11``
+     - ``dampier_ppr``
+     - routed; the ECO routed every net again after ``DRT-1231`` and did not finish in the session
+     - -34.9 (routed)
+     - -82.5
+     - -6.5
+     - 0
+     - 0 in the router
+     - 39,345 (flow)
+     -
+
 Records:
 
 - ``place-1.rst``: the first partition placement and the cell count.
@@ -229,3 +271,10 @@ Records:
   fix tried on ``route-9``'s placement.
 - ``release-1.0.rst``: both levels built from a clean clone and signed off
   with the release bars; own checks, gate table, pictures and hand-off.
+- ``route-10.rst``: budgets of the channel chains from the partitions'
+  registers, shift-mode hold at the top and the ECO stage that routes only
+  what it changes; the partition signed off, the top's sign-off lost with the
+  machine.
+- ``route-11.rst``: slew margins and a second ECO round; the partition passes
+  every check that the command runs; the top's ECO fell back to routing every
+  net and its sign-off did not run.

@@ -29,20 +29,33 @@ locked `macro_mw` of 0.0 (`tool:` rows). The top fails slack, electrical,
 clocks (clock-pin slew at TT on 10 pins), sdc (a `tool:` row), ir (only a
 pending row with nothing left under it), levels (the partition's verdict)
 and record (two figures that its record run left out). What is open is
-listed below and in `signoff/pending`. Commits after 67175ba fix the ECO
-stage and the hand-off script; no build carries them yet.
+listed below and in `signoff/pending`.
+
+Since the release, two builds ran on later commits (`runs/route-10.rst`,
+`runs/route-11.rst`). Route-11 (commit 683349d, with the partition's second
+ECO round run by hand as its record says) built the partition, which passes
+27 checks including electrical and fails only power and IR on the same
+refusal (SIGNOFF OPEN). The top of route-11 was routed, at -34.9 ps setup and
+-6.5 ps hold before its ECO; the ECO stopped on a pin without access and
+routed every net again, and neither it nor the top's sign-off finished within
+the session. The top's last sign-off verdicts are therefore still release
+1.0's; the flow fixes since then (ECO delay cells for hold only, shift-mode
+hold at global routing, budgets of the channel chains, the clock leaves'
+fanout and the `clk_apb` leaves) have not been judged by a sign-off run of
+the top.
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
-another run.
+another run; route-11's figures are from commit 683349d (sign-off without the
+release bars).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +36.6 ps (sign-off, both modes, all corners) | release 1.0 |
-| Hold at SS, TT and FF, partition | met | +3.9 ps (sign-off) | release 1.0 |
-| Setup, top | met | -153.2 ps at SS on 7 endpoints, lane 0's table address after the ECO stage (routed before it: -4.7 ps); `scan_out[7]` -33.3 ps (open) | release 1.0 |
+| Setup at SS, 5% OCV, partition | met | +38.1 ps (sign-off, both modes, all corners) | route-11 |
+| Hold at SS, TT and FF, partition | met | +4.1 ps (sign-off) | route-11 |
+| Setup, top | met | -153.2 ps at SS on 7 endpoints, lane 0's table address after the ECO stage (routed before it: -4.7 ps); `scan_out[7]` -33.3 ps (open); route-10's flow read +5.7 ps after its ECO and route-11's -34.9 ps routed, neither signed off | release 1.0 |
 | Hold, top | met | func +1.0 ps (FF); shift -35.4 ps at FF on 280 read-tap inputs (open) | release 1.0 |
 | Setup and hold, flat across both levels | met | func: setup -165.1 ps at SS (open, the ECO fault), hold +17.7 ps at SS and +0.6 ps at FF; shift: setup met, hold -9.8 ps at FF on 5 host inputs (open); the read tap meets setup and hold in both modes | release 1.0, `scripts/flat_timing` |
 | `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 537.3 ps at SS, 319.4 ps at FF | release 1.0, `scripts/clock_table` |
@@ -55,7 +68,7 @@ another run.
 | Starting utilization, top | 50% | 50.6% | release 1.0, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.81% and 1.03% at an activity that draws twice the workload's power (open); top: 0.50% (VDD) and 0.48% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | release 1.0 |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.81% and 1.03% (route-11: 0.813% and 1.025%) at an activity that draws twice the workload's power (open); top: 0.50% (VDD) and 0.48% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | release 1.0 |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
 | Cells per partition (routed) | about 22,000 | 24,624 (21,791 after synthesis) | release 1.0 |
@@ -85,26 +98,36 @@ Closed for release 1.0:
   integration notes (`doc/integration.rst`) and layout pictures by module
   (`make picture`).
 
+Closed after release 1.0, in the flow (route-10 and route-11):
+
+- The partition's electrical check: route-10 left 11 scan-enable pins at up
+  to 161.5 ps against 160 ps; with a slew margin at global routing and in the
+  ECO, route-11 passes it.
+- The ECO stage routes only the nets of the cells it changes and their
+  neighbours, estimates them under the routed SPEF, allows the delay cells
+  for hold only, and runs a second round on its own result (the partition:
+  hold -0.9 ps after one round, +3.5 ps after two, +4.1 ps in sign-off).
+
 Open (each stands in `signoff/pending`):
 
-- The top's setup: the ECO stage let its slew repair use the kit's delay
-  cells as wire buffers, which cost lane 0's table address 150 ps (-4.7 ps
-  routed, -153.2 ps after the ECO) and broke the slew limit on 130 pins.
-  `flow/eco.tcl` now allows them for the hold repair only (commit after the
-  release); the top has not been rebuilt with it. A scratch trial of the fixed
-  stage on the release's routing read -27.7 ps and -5.1 ps of hold after
-  routing every net again (`runs/release-1.0.rst`).
-- The top's shift-mode hold on the read-tap inputs (-35.4 ps at FF): the
-  flow repairs hold in the functional mode only, where the tap counts from
-  the partition's `clk_ch` mean; the shift mode counts from the scan clock's
-  mean.
-- `scan_out[7]` in the functional mode (-33.3 ps): its budget counts from the
-  `clk_ch3` port's edge, since the command's mean arrival leaves the
-  partitions out, while the chain ends 270 ps deep in the partition.
-- `clk_core` skew at SS (102.8 ps against 100 ps), and one clock leaf drives
-  34 pins against a fanout limit of 32.
+- The top's setup and hold: release 1.0's sign-off read -153.2 ps (the ECO's
+  delay-cell wire buffers, fixed in the flow), shift-mode hold -35.4 ps on the
+  read taps (taken off with its reason and repaired at global routing since)
+  and `scan_out[7]` -33.3 ps (its budget now counts from the partition's
+  registers). No sign-off of the top has run since. Route-11 routed at
+  -34.9 ps on a host input whose budget counts from a gated region's
+  registers while its port register sits on the ungated trunk, with 265 ps of
+  hold delay on the input, and its ECO stopped on a pin without access
+  (`DRT-1231`) and routed every net again. The stage now destroys the
+  failing pin's nets and its neighbours' and routes incrementally once more
+  (twice at most) before it routes every net; no real routing has taken
+  that path yet.
+- The top's routed slew: 85 violations at SS in route-11 despite the margin
+  at global routing.
+- `clk_core` skew at SS (102.8 ps against 100 ps, release 1.0).
 - The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows, tried again with signoff 1.6d);
+  `macro_mw` of 0.0 (`tool:` rows, tried again with signoff 1.6d in
+  route-11);
   `scripts/ir_drop` stands in.
 - The partition's utilization after placement.
 
