@@ -233,7 +233,7 @@ standard-cell area of the level without taps.
      - 3,738
    * - ``route-11``
      - ``dampier_ppr``
-     - routed; the ECO routed every net again after ``DRT-1231`` and did not finish in the session
+     - routed; the ECO routed every net again after ``DRT-1231`` and failed with 323 routing violations
      - -34.9 (routed)
      - -82.5
      - -6.5
@@ -277,4 +277,4 @@ Records:
   machine.
 - ``route-11.rst``: slew margins and a second ECO round; the partition passes
   every check that the command runs; the top's ECO fell back to routing every
-  net and its sign-off did not run.
+  net, failed with 323 routing violations, and its sign-off did not run.

@@ -122,12 +122,21 @@ The ECO's first round removed 14 buffers and resized 12 cells for setup,
 added 42 slew buffers and 22 hold buffers (82 cells), and its incremental
 detailed routing of 4,768 nets stopped on a pin without access
 (``DRT-1231``, ``u_lane1.read_state[0]_reg/SE``), so it routed every net
-again. The guide's answer to that error (``signoff help closing``, ASAP7 at
+again. That full routing ran all 64 iterations and ended with 323
+violations (122 metal spacing, 102 end-of-line keep-out, 46 shorts, 21
+end-of-line spacing, 5 cut spacing, 1 cut short, 26 to recheck), many of them
+between the supply rails and ``clock_trunk_leaves0_net``,
+``clock_trunk_leaves1_net`` or ``clock_apb`` nets on M1 and M2; the stage
+stopped there (``detailed routing after the ECO ends with 323 violations``),
+after 57 minutes of detailed routing. The route stage runs the same commands
+on the repaired placement and ended with none, so the difference lies in the
+ECO's placement or in routing again in a session whose detailed router has
+already stopped once; which of the two was not read. The guide's answer to that error (``signoff help closing``, ASAP7 at
 size) is to destroy the wires of the failing pin's nets as well and route
-incrementally again. The stage does that since commit after ``683349d``
+incrementally again. The stage does that from commit ``bd03413``
 (``eco_detailed_route`` in ``flow/eco.tcl``, up to ``eco_access_retries`` = 2
 times, then every net as before). Its control flow was run once with a
 stand-in router that stops twice with ``DRT-1231``; no real routing has taken
-that path yet. The top's ECO, its
-finish and its sign-off did not complete within this session, so the top has
-no sign-off verdict from ``route-11``.
+that path yet, and it too routes again in the session whose router has
+stopped. The top's ECO failed, so its finish and sign-off did not run, and
+the top has no sign-off verdict from ``route-11``.

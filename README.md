@@ -34,11 +34,11 @@ listed below and in `signoff/pending`.
 Since the release, two builds ran on later commits (`runs/route-10.rst`,
 `runs/route-11.rst`). Route-11 (commit 683349d, with the partition's second
 ECO round run by hand as its record says) built the partition, which passes
-27 checks including electrical and fails only power and IR on the same
+27 checks including electrical and leaves only power and IR open on the same
 refusal (SIGNOFF OPEN). The top of route-11 was routed, at -34.9 ps setup and
--6.5 ps hold before its ECO; the ECO stopped on a pin without access and
-routed every net again, and neither it nor the top's sign-off finished within
-the session. The top's last sign-off verdicts are therefore still release
+-6.5 ps hold before its ECO; the ECO stopped on a pin without access,
+routed every net again and ended with 323 routing violations, so the stage
+failed and the top was neither finished nor signed off. The top's last sign-off verdicts are therefore still release
 1.0's; the flow fixes since then (ECO delay cells for hold only, shift-mode
 hold at global routing, budgets of the channel chains, the clock leaves'
 fanout and the `clk_apb` leaves) have not been judged by a sign-off run of
@@ -118,7 +118,8 @@ Open (each stands in `signoff/pending`):
   -34.9 ps on a host input whose budget counts from a gated region's
   registers while its port register sits on the ungated trunk, with 265 ps of
   hold delay on the input, and its ECO stopped on a pin without access
-  (`DRT-1231`) and routed every net again. The stage now destroys the
+  (`DRT-1231`) and routed every net again, which ended with 323 routing
+  violations (cause not yet read). The stage now destroys the
   failing pin's nets and its neighbours' and routes incrementally once more
   (twice at most) before it routes every net; no real routing has taken
   that path yet.
