@@ -109,11 +109,12 @@ GDS_ENV = LYT_FILE=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt LEF_FILES="$(I
 	PARTITION_GDS_FILES="$(PARTITION_GDS)" ALLOW_EMPTY='^fake(ram|regfile)'
 
 # The last misses are repaired on the routed and extracted database, in two
-# rounds: the second repairs what the first round's own routing left.
+# rounds: the second repairs what the first round's own routing left
+# (flow/eco.sh; a round whose router stops is routed again in fresh sessions).
 eco: route
-	$(call stage,eco,$(BUILD)/eco.odb,flow/extract.tcl flow/eco.tcl $(COMMON) $(BUILD)/route.odb $(TIMING), \
-	    COMMON|CLOCK TREE|ECO,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl \
-	    && ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/eco.odb,flow/extract.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl \
+	    $(COMMON) $(BUILD)/route.odb $(TIMING),COMMON|CLOCK TREE|ECO, \
+	    $(OPENROAD) flow/extract.tcl && OPENROAD='$(OPENROAD)' flow/eco.sh)
 
 finish: eco
 	$(call stage,finish,$(BUILD)/final.gds,flow/finish.tcl flow/gds.py $(COMMON) $(BUILD)/eco.odb \

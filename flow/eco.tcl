@@ -1,17 +1,10 @@
 source flow/common.tcl
+source flow/eco_common.tcl
 # The stage runs twice: the first round repairs the routed database, the second
 # repairs what the first round's own routing left (ECO_ROUND=2). In route-11
 # the partition's first round closed hold at +3.5 ps on estimates for the
 # nets it changed, and read -0.9 ps once they were routed and extracted.
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source [expr {$round == 1 ? "route" : "eco"}]
-set tag [expr {$round == 1 ? "eco" : "eco$round"}]
-open_stage $source {ss ff}
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
-set_layers
-set_dont_use_cells $place_flavors
+eco_open $source
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
@@ -88,113 +81,27 @@ puts "ECO: round $round: [llength $changed] new or resized cells"
 # (release 1.0's routing, scratch run), so only the nets of new and resized
 # cells are routed again, with those of their neighbours: a neighbour's pin
 # can lose its access beside a new cell, and the router then stops
-# (DRT-1231, partition). If it stops all the same, every net is routed again.
-proc eco_dirty_nets {changed halo} {
-    set block [ord::get_db_block]
-    set halo [expr {round($halo * 1000)}]
-    set boxes {}
-    foreach inst $changed {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-    set dirty {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        foreach area $boxes {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set dirty [$net getName] $net
-                    }
-                }
-                break
-            }
-        }
-    }
-    return $dirty
-}
-
+# (DRT-1231, partition).
 set dirty [eco_dirty_nets $changed $eco_neighbour_halo]
-dict for {name net} $dirty {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+eco_destroy_wires $dirty
 puts "ECO: [dict size $dirty] nets routed again"
 # A fresh session's incremental routing reports a little congestion that the
 # detailed router clears (route-8, partition), so only its violations count.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$tag.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 20
-# The detailed router can stop on a pin that lost its access point beside a
-# new cell (DRT-1231): route-10's partition on above_key[147]_reg/SI and
-# route-11's top on u_lane1.read_state[0]_reg/SE, neither a cell that the ECO
-# changed. The wires of that cell's nets and of its neighbours' are then
-# destroyed as well and the routing runs again, up to eco_access_retries
-# times; only then is every net routed again, which took the top an hour.
-proc eco_detailed_route {tag} {
-    global build eco_access_retries eco_neighbour_halo
-    set block [ord::get_db_block]
-    for {set attempt 0} {1} {incr attempt} {
-        # tee takes the command as a list and substitutes nothing in it.
-        if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/$tag.drc.rpt \
-                -droute_end_iter 64 -verbose 1]} message]} {
-            return 1
-        }
-        if {$attempt >= $eco_access_retries
-            || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-            puts "ECO: the detailed router stopped ($message)"
-            return 0
-        }
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-        if {$iterm eq "NULL"} {
-            puts "ECO: the detailed router stopped on $pin, which the database does not hold"
-            return 0
-        }
-        set inst [$iterm getInst]
-        if {[catch {
-            global_route -start_incremental
-            set dirty [eco_dirty_nets [list $inst] $eco_neighbour_halo]
-            dict for {name net} $dirty {
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            global_route -end_incremental -allow_congestion \
-                -congestion_report_file $build/reports/$tag.congestion.rpt
-        } retry_message]} {
-            puts "ECO: routing again around $pin failed ($retry_message)"
-            return 0
-        }
-        puts "ECO: $message on $pin, [dict size $dirty] nets around [$inst getName] routed again"
-    }
+# The placed round is kept before routing. If the router stops on a pin
+# without an access point (DRT-1231: route-10's partition on
+# above_key[147]_reg/SI, route-11's top on u_lane1.read_state[0]_reg/SE,
+# neither a cell that the ECO changed), the session records the pin and ends
+# with status 3, and flow/eco_route.tcl routes the round again in a fresh
+# session.
+write_db $unrouted
+file delete -force $access_file
+set pin [eco_detailed_route $tag]
+if {$pin ne ""} {
+    set output [open $access_file w]
+    puts $output $pin
+    close $output
+    exit 3
 }
-
-if {![eco_detailed_route $tag]} {
-    puts "ECO: every net is routed again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -congestion_report_file $build/reports/$tag.congestion.rpt
-    repair_antennas -iterations 5 -ratio_margin 20
-    detailed_route -output_drc $build/reports/$tag.drc.rpt -droute_end_iter 64 -verbose 1
-}
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-    flow_failure "detailed routing after the ECO ends with $violations violations"
-}
-check_antennas -report_file $build/reports/$tag.antenna.rpt
-global_connect
-check_placement -verbose
-write_stage eco
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_spef $build/eco.spef
-report_stage $tag
-puts "ECO: slew violations [sta::max_slew_violation_count], capacitance violations\
-    [sta::max_capacitance_violation_count] after routing"
+eco_write_result $tag

@@ -1,0 +1,98 @@
+# Shared by the ECO stage's sessions: flow/eco.tcl repairs a round and routes
+# it once in its own session; flow/eco_route.tcl routes it again in a fresh
+# session when the first routing stopped.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source [expr {$round == 1 ? "route" : "eco"}]
+set tag [expr {$round == 1 ? "eco" : "eco$round"}]
+# The round's placed database, its destroyed wires not yet routed, and the
+# pins on which its routing stopped, one a line.
+set unrouted $build/$tag.unrouted.odb
+set access_file $build/$tag.access.txt
+
+proc eco_open {input} {
+    global place_flavors
+    open_stage $input {ss ff}
+    set ::clock_tree_built 1
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    set_layers
+    set_dont_use_cells $place_flavors
+}
+
+# The nets of the given cells and of every cell within halo um of them.
+proc eco_dirty_nets {changed halo} {
+    set block [ord::get_db_block]
+    set halo [expr {round($halo * 1000)}]
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set dirty {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set dirty [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $dirty
+}
+
+proc eco_destroy_wires {nets} {
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Runs the detailed router once. Returns the pin that it found without an
+# access point (DRT-1231), as the database names it, or an empty string when
+# it routed; any other stop is an error. The router is never run twice in one
+# session: a second call routes incrementally on the state of the first, and
+# after a stop that state is stale (route-11's top: every net routed again in
+# the session that had stopped, and the 323 violations left by the stopped
+# routing stood unchanged through all 64 iterations).
+proc eco_detailed_route {tag} {
+    global build
+    # tee takes the command as a list and substitutes nothing in it.
+    if {![catch {tee -variable output [list detailed_route -output_drc $build/reports/$tag.drc.rpt \
+            -droute_end_iter 64 -verbose 1]} message]} {
+        return ""
+    }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        error "the detailed router stopped ($message)"
+    }
+    puts "ECO: the detailed router stopped on $pin ($message)"
+    return $pin
+}
+
+# After routing: the checks, the database, and the extracted wires.
+proc eco_write_result {tag} {
+    global build platform
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        flow_failure "detailed routing after the ECO ends with $violations violations"
+    }
+    check_antennas -report_file $build/reports/$tag.antenna.rpt
+    global_connect
+    check_placement -verbose
+    write_stage eco
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/eco.spef
+    read_spef $build/eco.spef
+    report_stage $tag
+    puts "ECO: slew violations [sta::max_slew_violation_count], capacitance violations\
+        [sta::max_capacitance_violation_count] after routing"
+}
