@@ -68,9 +68,11 @@ set_input_delay {*}$scan -max 2000 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
 # The read taps reach only D inputs of the partitions' scan flops, which take their scan input in this mode, so
 # nothing that they carry is captured. Flat, with the partitions' netlists, every tap path in this mode ends
-# unconstrained on such a D pin (route-10). The partitions' timing views keep those hold checks without the mode
-# (release 1.0 read misses of up to 35 ps at FF on them), so hold is not checked from the taps in this mode.
-set_false_path -hold -from [get_ports {tap_ch*_rddata[*] tap_ch*_rddata_valid}]
+# unconstrained on such a D pin (route-10). The partitions' timing views keep those checks without the mode
+# (release 1.0 read hold misses of up to 35 ps at FF on them), so no path from the taps is timed in this mode. A
+# hold-only exception left them timed for setup, which sign-off's constrained check refuses for a clocked port
+# (route-12: 1,028 ports).
+set_false_path -from [get_ports {tap_ch*_rddata[*] tap_ch*_rddata_valid}]
 set data_outputs [get_ports {fence_ready[*] dfi_ch*_row[*] dfi_ch*_col[*] dfi_ch*_wrdata[*] dfi_ch*_wrdata_en
   ret_out_data[*] ret_out_valid}]
 set_output_delay {*}$scan -max 2000 $data_outputs

@@ -45,7 +45,14 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Case analysis makes scan_en and test_mode constants, and repair_design
+# leaves constant nets alone, while sign-off's slew check reads them all the
+# same: the repair log's scan-enable tree stood at 175 ps after route-12's
+# first round. The case is lifted while repair_design runs, as at placement,
+# and set again as the functional constraints set it.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 # The kit's delay cells serve the hold repair only: allowed from the start,
 # they became the slew repair's wire buffers (two HB1xp67 of 100 and 134 ps

@@ -19,9 +19,20 @@ proc eco_open {input} {
     set_dont_use_cells $place_flavors
 }
 
-# The nets of the given cells and of every cell within halo um of them.
+# The nets of the given cells and of every cell within halo um of them, but a
+# neighbour's clock net only where one of the given cells is on it: a clock
+# net routed again moves its arrivals after the tree was balanced, and
+# route-12's top would have routed 86 clock nets again, trunk nets among
+# them, for cells that sat beside one of its buffers or flops (the partition,
+# in a scratch run on route-12's routing: 210 nets instead of 221, routed
+# clean, setup +36.5 ps and hold +0.4 ps after one round, where 221 nets read
+# -0.9 ps of hold).
 proc eco_dirty_nets {changed halo} {
     set block [ord::get_db_block]
+    set own {}
+    foreach inst $changed {
+        dict set own [$inst getName] 1
+    }
     set halo [expr {round($halo * 1000)}]
     set boxes {}
     foreach inst $changed {
@@ -32,12 +43,14 @@ proc eco_dirty_nets {changed halo} {
     set dirty {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
+        set neighbour [expr {![dict exists $own [$inst getName]]}]
         foreach area $boxes {
             lassign $area x0 y0 x1 y1
             if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
+                    if {$net ne "NULL" && ![$net isSpecial]
+                        && !($neighbour && [$net getSigType] eq "CLOCK")} {
                         dict set dirty [$net getName] $net
                     }
                 }

@@ -18,7 +18,13 @@ report_stage groute
 # The slew margin leaves room for the difference between the global-route
 # estimates and the routed wires: route-10 met 160 ps here and read up to
 # 161.5 ps on scan-enable pins after detailed routing.
+# Case analysis makes scan_en and test_mode constants, which repair_design
+# leaves alone; the scan-enable trees are checked for slew all the same
+# (route-12's top: the repair log's at 179 ps on these estimates and 175 ps
+# routed). The case is lifted while repair_design runs, as at placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $groute_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
 global_route -start_incremental
