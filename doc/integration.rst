@@ -278,7 +278,9 @@ clock tree path (126 ps at FF for the minimum, 210 ps at SS for the maximum,
 ``route-8``). No delay cells sit on the tap. The PHY's tap data must change no
 earlier than that mean arrival and reach the port within 330 ps after it. In
 shift mode nothing on the tap is captured, since the tap registers take their
-scan input, so the top checks no hold from the tap there. The channel chains
+scan input, so the top times no path from the tap there (neither setup nor
+hold: a clocked port keeps its hold check, so a hold-only exception fails
+sign-off's ``constrained`` check). The channel chains
 (``scan_in`` and ``scan_out`` of chains 1, 3, 5 and 7) start and end on
 partition registers and count their ``func`` budget from the same point as the
 tap.
@@ -561,19 +563,22 @@ These figures rest on a typical-only model or on an abstract:
 Open items
 ----------
 
-- Release 1.0 (``runs/release-1.0.rst``) signs off neither level. The top
-  reads setup -153.2 ps at SS on lane 0's table address after its ECO stage,
-  whose slew repair used the kit's delay cells as wire buffers (-4.7 ps
-  before the stage); the stage is fixed and the top not yet rebuilt with it.
-  Shift-mode hold on the read-tap inputs (-35.4 ps at FF) is not repaired by
-  the flow, and ``scan_out[7]`` misses its functional-mode budget by
-  33.3 ps.
-- ``clk_core`` skew at SS, flat: 102.8 ps against 100 ps (release 1.0); the
-  insertion (537.3 ps) and the skew at FF (66.0 ps) meet their limits.
-- IR drop: the top's sign-off reads 0.50% (VDD) and 0.48% (VSS), with the
+- Neither level is signed off. The latest build, ``route-12``
+  (``runs/route-12.rst``), meets setup and hold at both levels in sign-off
+  and in flat timing; the top's scan-enable trees miss the slew limit at SS
+  on 69 pins (up to 175.1 ps), since no repair after placement touched them
+  under the functional case analysis, and its shift constraints timed the
+  read taps for setup with hold cut. Both are fixed in the flow and the
+  constraints after that build and not yet built.
+- ``clk_core`` skew at SS, flat: 106.3 ps against 100 ps (``route-12``),
+  between the top's host port registers and the partitions' scan lockup
+  latches at their falling edge; the flops alone span 83.5 ps. The
+  insertion (538.4 ps) and the skew at FF (53.5 ps) meet their limits.
+- IR drop: the top's sign-off reads 0.48% (VDD) and 0.50% (VSS) in
+  ``route-12`` (release 1.0: 0.50% and 0.48%), with the
   partitions drawing only what their timing views state. The partition's
   power and IR checks of the sign-off command refuse the locked
-  ``macro_mw`` of 0.0, and the own stand-in reads 0.81% and 1.03% at twice
+  ``macro_mw`` of 0.0, and the own stand-in reads 0.813% and 1.025% at twice
   the workload's power.
 - The length and the number of inversions of each scan chain are in no run
   record yet.

@@ -241,6 +241,26 @@ standard-cell area of the level without taps.
      - 0 in the router
      - 39,345 (flow)
      -
+   * - ``route-12``
+     - ``ppr_channel``
+     - ``route-11``'s build, ECO run again (same result); signed off without the release bars (only power and IR open, refused, ``tool:``)
+     - +38.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 24,629 (flow)
+     - 3,738
+   * - ``route-12``
+     - ``dampier_ppr``
+     - ECO (first round routed again in a fresh session after ``DRT-1231``), finished and signed off without the release bars: slack and clocks pass; electrical (69 scan-enable pins), constrained, sdc (``tool:``), levels and record not
+     - +16.0 (sign-off)
+     - 0
+     - +0.025 (sign-off)
+     - 0
+     - 0 (sign-off DRC passes)
+     - 39,408 (flow)
+     - 5,131.5 (sign-off)
 
 Records:
 
@@ -278,3 +298,7 @@ Records:
 - ``route-11.rst``: slew margins and a second ECO round; the partition passes
   every check that the command runs; the top's ECO fell back to routing every
   net, failed with 323 routing violations, and its sign-off did not run.
+- ``route-12.rst``: the top's ECO routed again in fresh sessions after a stop;
+  the top's first sign-off since release 1.0 (setup, hold and clocks pass;
+  flat timing passes), the causes of its remaining slew misses, and the
+  changes made after it.

@@ -14,68 +14,72 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after routing](runs/dampier_ppr_layout.png)
 
-The top of release 1.0 after routing, fill left out: cells shaded by
-module, the four partitions along the south edge, the fail-row SRAMs upright
-in the north band, the `clk_core` trunk (red) and the clock gates (yellow).
-The partition's picture is `runs/ppr_channel_layout.png` (release 1.0).
+The top of `route-12` (flow commit 92220ee) after routing, fill left out:
+cells shaded by module, the four partitions along the south edge, the
+fail-row SRAMs upright in the north band, the `clk_core` trunk (red) and the
+clock gates (yellow). The partition's picture is
+`runs/ppr_channel_layout.png` (the same build).
 
-**The design is not signed off.** Release 1.0 is commit 67175ba: both levels
-built in an empty folder from a clean clone (continued in that folder through
-the two flow fixes the build asked for) and judged by `signoff run --release`;
-`runs/release-1.0.rst` records the commands and the verdicts. Neither level
-has a SIGNOFF PASS. The partition passes every check that the command can
-run and fails only power and IR, which the command refuses to run on the
-locked `macro_mw` of 0.0 (`tool:` rows). The top fails slack, electrical,
-clocks (clock-pin slew at TT on 10 pins), sdc (a `tool:` row), ir (only a
-pending row with nothing left under it), levels (the partition's verdict)
-and record (two figures that its record run left out). What is open is
-listed below and in `signoff/pending`.
+**The design is not signed off.** Neither level has a SIGNOFF PASS. The
+latest build, `route-12` (`runs/route-12.rst`), ran on commit 92220ee:
+`route-11`'s build folder with the ECO stage changed, judged by `make
+signoff` without the release bars. Release 1.0 (commit 67175ba,
+`runs/release-1.0.rst`) is the last run with the release bars.
 
-Since the release, two builds ran on later commits (`runs/route-10.rst`,
-`runs/route-11.rst`). Route-11 (commit 683349d, with the partition's second
-ECO round run by hand as its record says) built the partition, which passes
-27 checks including electrical and leaves only power and IR open on the same
-refusal (SIGNOFF OPEN). The top of route-11 was routed, at -34.9 ps setup and
--6.5 ps hold before its ECO; the ECO stopped on a pin without access,
-routed every net again and ended with 323 routing violations, so the stage
-failed and the top was neither finished nor signed off. The top's last sign-off verdicts are therefore still release
-1.0's; the flow fixes since then (ECO delay cells for hold only, shift-mode
-hold at global routing, budgets of the channel chains, the clock leaves'
-fanout and the `clk_apb` leaves) have not been judged by a sign-off run of
-the top.
+- The partition (SIGNOFF OPEN) passes every check that the command can run,
+  27 of them, and leaves only power and IR open: the command refuses the
+  locked `macro_mw` of 0.0 (`tool:` rows).
+- The top (SIGNOFF FAIL) meets setup (+16.0 ps) and hold (+0.025 ps) in
+  every mode and corner, passes clocks, DRC, LVS, IR, power, equivalence,
+  gate-level simulation and mutants, 23 checks in all. Open or failed:
+  electrical (69 scan-enable pins at up to 175.1 ps against 160 ps),
+  constrained (the read-tap inputs timed for setup with hold cut in shift
+  mode), sdc (a `tool:` row), levels (the partition's verdict) and record,
+  which compared with release 1.0's figures; `make record` then renewed
+  `runs/signoff.csv` from this build.
+- Flat timing passes in both modes at SS and FF; the flat `clk_core` skew
+  misses by 6.3 ps (106.3 ps at SS).
+
+The fixes for electrical and constrained, and an ECO that no longer routes
+the clock nets beside the cells it changes, were committed after
+`route-12`'s sign-off and are not yet built (`runs/route-12.rst`, Changes
+after this build).
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
-another run; route-11's figures are from commit 683349d (sign-off without the
-release bars).
+another run. Route-12's figures are from flow commit 92220ee, sign-off
+without the release bars and own checks on the same build, whose partition
+is route-11's (commit 683349d) byte for byte.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +38.1 ps (sign-off, both modes, all corners) | route-11 |
-| Hold at SS, TT and FF, partition | met | +4.1 ps (sign-off) | route-11 |
-| Setup, top | met | -153.2 ps at SS on 7 endpoints, lane 0's table address after the ECO stage (routed before it: -4.7 ps); `scan_out[7]` -33.3 ps (open); route-10's flow read +5.7 ps after its ECO and route-11's -34.9 ps routed, neither signed off | release 1.0 |
-| Hold, top | met | func +1.0 ps (FF); shift -35.4 ps at FF on 280 read-tap inputs (open) | release 1.0 |
-| Setup and hold, flat across both levels | met | func: setup -165.1 ps at SS (open, the ECO fault), hold +17.7 ps at SS and +0.6 ps at FF; shift: setup met, hold -9.8 ps at FF on 5 host inputs (open); the read tap meets setup and hold in both modes | release 1.0, `scripts/flat_timing` |
-| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 537.3 ps at SS, 319.4 ps at FF | release 1.0, `scripts/clock_table` |
-| `clk_core` skew, flat | 100 ps or less | 102.8 ps at SS (open; 141.8 ps in `route-9`), 66.0 ps at FF | release 1.0, `scripts/clock_table` |
-| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 262.9 to 295.0 ps, skew 31.0 ps at SS; 21.5 ps at FF | release 1.0, `scripts/clock_table` |
-| Gate enables on propagated clocks | met | all ten gates at SS and FF | release 1.0, `scripts/clock_table` |
-| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | release 1.0, `scripts/gated_share` |
-| SLVT share of cells | 25% or less | 0% | release 1.0, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.1% of the scan netlist at the floorplan; 56.1% after placement (open) | release 1.0, `scripts/utilization` |
-| Starting utilization, top | 50% | 50.6% | release 1.0, `scripts/utilization` |
+| Setup at SS, 5% OCV, partition | met | +38.1 ps (sign-off, both modes, all corners) | route-12 |
+| Hold at SS, TT and FF, partition | met | +4.1 ps (sign-off) | route-12 |
+| Setup, top | met | +16.0 ps (sign-off, both modes, all corners; release 1.0: -153.2 ps) | route-12 |
+| Hold, top | met | +0.025 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-12 |
+| Setup and hold, flat across both levels | met | func: setup +4.4 ps at SS, hold +14.6 ps at SS and +0.3 ps at FF; shift: setup +565.7 ps, hold +25.8 ps at SS and +1.4 ps at FF | route-12, `scripts/flat_timing` |
+| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 538.4 ps at SS, 311.1 ps at FF | route-12, `scripts/clock_table` |
+| `clk_core` skew, flat | 100 ps or less | 106.3 ps at SS (open: 432.1 ps at the host port registers to 538.4 ps at the partitions' lockup latches' falling edge; the flops alone 83.5 ps), 53.5 ps at FF | route-12, `scripts/clock_table` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 263.2 to 296.1 ps, skew 31.8 ps at SS; 22.0 ps at FF | route-12, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-12, `scripts/clock_table` |
+| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | port registers within 43.1 ps at SS (`host_row[79]_reg`), clock-pin slew 56.3 ps at TT | route-12 |
+| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | 69 scan-enable pins over at SS, worst 175.1 ps (open; the fix is committed after the run and not yet built); capacitance and fanout met | route-12 |
+| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-12, `scripts/gated_share` |
+| SLVT share of cells | 25% or less | 0% | route-12, `scripts/slvt_share` |
+| Starting utilization, partition | 54% | 54.1% of the scan netlist at the floorplan; 56.1% after placement (open) | route-12, `scripts/utilization` |
+| Starting utilization, top | 50% | 50.6% | route-12, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.81% and 1.03% (route-11: 0.813% and 1.025%) at an activity that draws twice the workload's power (open); top: 0.50% (VDD) and 0.48% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | release 1.0 |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.813% and 1.025% at an activity that draws twice the workload's power (open); top: 0.48% (VDD) and 0.50% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-12 (release 1.0 for the IR-only run) |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
-| Cells per partition (routed) | about 22,000 | 24,624 (21,791 after synthesis) | release 1.0 |
-| Top's own cells (routed) | about 16,000 | 39,066 (27,108 after synthesis) | release 1.0 |
+| Cells per partition (routed) | about 22,000 | 24,629 (21,791 after synthesis) | route-12 |
+| Top's own cells (routed) | about 16,000 | 39,408 (27,108 after synthesis) | route-12 |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
 | Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | release 1.0, `scripts/scan_shift` |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-12, `scripts/scan_shift` |
 
 ## Closed and open
 
@@ -98,7 +102,7 @@ Closed for release 1.0:
   integration notes (`doc/integration.rst`) and layout pictures by module
   (`make picture`).
 
-Closed after release 1.0, in the flow (route-10 and route-11):
+Closed after release 1.0 (route-10 to route-12):
 
 - The partition's electrical check: route-10 left 11 scan-enable pins at up
   to 161.5 ps against 160 ps; with a slew margin at global routing and in the
@@ -107,29 +111,35 @@ Closed after release 1.0, in the flow (route-10 and route-11):
   neighbours, estimates them under the routed SPEF, allows the delay cells
   for hold only, and runs a second round on its own result (the partition:
   hold -0.9 ps after one round, +3.5 ps after two, +4.1 ps in sign-off).
+- A round whose router stops on a pin without access (`DRT-1231`) is routed
+  again in a fresh session (`flow/eco_route.tcl`): routing again in the
+  stopped session had kept the stopped routing's 323 violations through all
+  64 iterations (route-11). Route-12's top took that path and routed clean.
+- The top's setup and hold (route-12 sign-off: +16.0 ps and +0.025 ps; release
+  1.0: -153.2 ps and -35.4 ps), its clocks check (clock-pin slew at TT 56.3 ps
+  against 60 ps) and flat timing in both modes at SS and FF.
 
 Open (each stands in `signoff/pending`):
 
-- The top's setup and hold: release 1.0's sign-off read -153.2 ps (the ECO's
-  delay-cell wire buffers, fixed in the flow), shift-mode hold -35.4 ps on the
-  read taps (taken off with its reason and repaired at global routing since)
-  and `scan_out[7]` -33.3 ps (its budget now counts from the partition's
-  registers). No sign-off of the top has run since. Route-11 routed at
-  -34.9 ps on a host input whose budget counts from a gated region's
-  registers while its port register sits on the ungated trunk, with 265 ps of
-  hold delay on the input, and its ECO stopped on a pin without access
-  (`DRT-1231`) and routed every net again, which ended with 323 routing
-  violations (cause not yet read). The stage now destroys the
-  failing pin's nets and its neighbours' and routes incrementally once more
-  (twice at most) before it routes every net; no real routing has taken
-  that path yet.
-- The top's routed slew: 85 violations at SS in route-11 despite the margin
-  at global routing.
-- `clk_core` skew at SS (102.8 ps against 100 ps, release 1.0).
+- The top's slew: 69 scan-enable pins at up to 175.1 ps against 160 ps at SS
+  (route-12). No repair after placement touches the scan-enable trees, since
+  the functional constraints hold `scan_en` at 0 by case analysis. Global
+  routing and the ECO now lift the case around their slew repair, as the
+  placement stage does; committed after the run, not yet built.
+- The top's `constrained` check: in shift mode the read-tap inputs were timed
+  for setup with hold cut, and a clocked port keeps its hold check. The
+  shift constraints now cut every path from the taps (nothing that they
+  carry is captured in that mode); committed after the run, not yet built.
+  With it, the command's `constrained` and `exceptions` checks pass on
+  route-12's layout (a run of those checks alone).
+- `clk_core` skew at SS: 106.3 ps against 100 ps (route-12), between the
+  top's host port registers (432.1 ps) and the partitions' scan lockup
+  latches at their falling edge (up to 538.4 ps); the flops alone span
+  83.5 ps.
 - The partition's power and IR checks: the command refuses the locked
   `macro_mw` of 0.0 (`tool:` rows, tried again with signoff 1.6d in
-  route-11);
-  `scripts/ir_drop` stands in.
+  route-12); `scripts/ir_drop` stands in. With them, `levels` at the top.
+- The top's `sdc` check on the read-tap budgets (`tool:` row).
 - The partition's utilization after placement.
 
 ## Layout
@@ -146,7 +156,7 @@ Open (each stands in `signoff/pending`):
   the locked limits and the open items.
 - `flow/`, `Makefile`: the Yosys and OpenROAD flow, one script per stage, with
   the clock trunk (`flow/trunk.tcl`), branch balancing (`flow/balance.tcl`),
-  the ECO stage (`flow/eco.tcl`) and the hand-off views (`flow/handoff.mk`).
+  the ECO stage (`flow/eco.sh`, `flow/eco.tcl`, `flow/eco_route.tcl`) and the hand-off views (`flow/handoff.mk`).
 - `scripts/`: own checks (gated share, SLVT share, utilization, floorplan and
   scan, four-state reset check, scan shift simulation, clock table, gate
   table, flat timing, IR stand-in). `tests/`: their bad inputs, run by
