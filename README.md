@@ -29,9 +29,11 @@ signoff` without the release bars. Release 1.0 (commit 67175ba,
 - The partition (SIGNOFF OPEN) passes every check that the command can run,
   27 of them, and leaves only power and IR open: the command refuses the
   locked `macro_mw` of 0.0 (`tool:` rows).
-- The top (SIGNOFF FAIL) meets setup (+16.0 ps) and hold (+0.025 ps) in
-  every mode and corner, passes clocks, DRC, LVS, IR, power, equivalence,
-  gate-level simulation and mutants, 23 checks in all. Open or failed:
+- The top (SIGNOFF FAIL) passes 23 checks, DRC, LVS, IR, power,
+  equivalence, gate-level simulation and mutants among them, and meets every
+  item of slack (setup +16.0 ps, hold +0.025 ps, every mode and corner) and
+  of clocks; the command still failed those two because their pending rows
+  held nothing any more, and the rows are gone. Open or failed besides:
   electrical (69 scan-enable pins at up to 175.1 ps against 160 ps),
   constrained (the read-tap inputs timed for setup with hold cut in shift
   mode), sdc (a `tool:` row), levels (the partition's verdict) and record,
