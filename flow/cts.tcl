@@ -93,6 +93,42 @@ if {$cts_trunk_driver ne ""} {
     reach_leaves [lindex $tree_nets 1]
 }
 
+# LOCKUP LATCHES
+# A lockup latch is transparent while its clock is low, so the clock table
+# takes it at the falling edge, which reaches the partition's leaves 11 ps
+# after the rising one and the flat design's 23 ps after (route-12: the
+# partition's latch at 538.4 ps set the flat clk_core skew at 106.3 ps, where
+# the flops alone span 83.5 ps). Each latch leaves its leaf for the net that
+# drives the leaf's buffer, one stage earlier (36 ps on route-12's partition).
+# The latch then opens and closes earlier than the last flop of its chain
+# segment, which only adds to the hold margin of the flop-to-latch path, and
+# the latch-to-flop path keeps half a cycle.
+proc lift_lockup_latches {} {
+    global cts_buffers
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ni $cts_buffers} {
+            puts "CTS: [$inst getName] stays on [$leaf getName], which no tree buffer drives"
+            continue
+        }
+        set parent [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        puts "CTS: [$inst getName] moved from [$leaf getName] to [$parent getName]"
+    }
+}
+lift_lockup_latches
+
 detailed_placement
 set_propagated_clock [all_clocks]
 
