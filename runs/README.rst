@@ -261,6 +261,26 @@ standard-cell area of the level without taps.
      - 0 (sign-off DRC passes)
      - 39,408 (flow)
      - 5,131.5 (sign-off)
+   * - ``route-13``
+     - ``ppr_channel``
+     - rebuilt from the clock tree (lockup latch one stage earlier, case lifted at global routing); ECO found nothing to repair; signed off without the release bars (only power and IR open, refused, ``tool:``)
+     - +33.4
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 24,633 (flow)
+     - 3,739.6
+   * - ``route-13``
+     - ``dampier_ppr``
+     - rebuilt from the floorplan; routed (-14.2 ps flow, 31 slew); ECO round 1 routed on its third attempt after two ``DRT-1231`` stops (+10.6 ps, -5.1 ps hold, 11 slew); round 2 stopped with ``RSZ-0074``; no sign-off
+     - +10.6 (flow)
+     - 0
+     - -5.1 (flow)
+     - 0
+     - 0 (router)
+     - 39,234 (flow)
+     - not measured
 
 Records:
 
@@ -302,3 +322,7 @@ Records:
   the top's first sign-off since release 1.0 (setup, hold and clocks pass;
   flat timing passes), the causes of its remaining slew misses, and the
   changes made after it.
+- ``route-13.rst``: both levels rebuilt with the slew, ECO, shift and lockup
+  changes; the partition signed off (only the ``tool:`` rows open); the top's
+  ECO stopped twice on pins without access and then in its second round's
+  slew repair (``RSZ-0074``), so the top had no sign-off.

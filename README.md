@@ -17,48 +17,51 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 The top of `route-12` (flow commit 92220ee) after routing, fill left out:
 cells shaded by module, the four partitions along the south edge, the
 fail-row SRAMs upright in the north band, the `clk_core` trunk (red) and the
-clock gates (yellow). The partition's picture is
-`runs/ppr_channel_layout.png` (the same build).
+clock gates (yellow). The partition's picture,
+`runs/ppr_channel_layout.png`, is route-13's (commit 9d37c01).
 
 **The design is not signed off.** Neither level has a SIGNOFF PASS. The
-latest build, `route-12` (`runs/route-12.rst`), ran on commit 92220ee:
-`route-11`'s build folder with the ECO stage changed, judged by `make
-signoff` without the release bars. Release 1.0 (commit 67175ba,
-`runs/release-1.0.rst`) is the last run with the release bars.
+latest build, `route-13` (`runs/route-13.rst`), ran `make signoff` on
+commit 9d37c01 and rebuilt both levels with the changes that `route-12` left
+unbuilt. The partition was rebuilt and signed off; the top's ECO stopped in
+its second round, so the top has no sign-off on this build, and its figures
+below are still `route-12`'s (flow commit 92220ee). Release 1.0 (commit
+67175ba, `runs/release-1.0.rst`) is the last run with the release bars.
 
-- The partition (SIGNOFF OPEN) passes every check that the command can run,
-  27 of them, and leaves only power and IR open: the command refuses the
-  locked `macro_mw` of 0.0 (`tool:` rows).
-- The top (SIGNOFF FAIL) passes 23 checks, DRC, LVS, IR, power,
-  equivalence, gate-level simulation and mutants among them, and meets every
-  item of slack (setup +16.0 ps, hold +0.025 ps, every mode and corner) and
-  of clocks; the command still failed those two because their pending rows
-  held nothing any more, and the rows are gone. Open or failed besides:
-  electrical (69 scan-enable pins at up to 175.1 ps against 160 ps),
-  constrained (the read-tap inputs timed for setup with hold cut in shift
-  mode), sdc (a `tool:` row), levels (the partition's verdict) and record,
-  which compared with release 1.0's figures; `make record` then renewed
-  `runs/signoff.csv` from this build.
-- Flat timing passes in both modes at SS and FF; the flat `clk_core` skew
-  misses by 6.3 ps (106.3 ps at SS).
-
-The fixes for electrical and constrained, and an ECO that no longer routes
-the clock nets beside the cells it changes, were committed after
-`route-12`'s sign-off and are not yet built (`runs/route-12.rst`, Changes
-after this build).
+- The partition (route-13, SIGNOFF OPEN) passes every check that the
+  command can run, 27 of them (setup +33.4 ps, hold +4.0 ps), and leaves
+  only power and IR open: the command refuses the locked `macro_mw` of 0.0
+  (`tool:` rows, tried again).
+- The top (route-13) routed with 31 slew violations left on the SPEF (85 in
+  route-12) and setup -14.2 ps, hold -6.5 ps in the flow. The ECO's first
+  round placed 51 cells; its router stopped twice on pins without an access
+  point (`DRT-1231`) on flops that the ECO had not touched, and the third
+  attempt routed clean (+10.6 ps setup, -5.1 ps hold, 11 slew violations).
+  The second round stopped in its slew repair (`RSZ-0074`: the global route
+  of one net reached seven of its eight loads), and `make signoff` ended
+  there. The fix is not made yet.
+- The top's last sign-off (route-12, SIGNOFF FAIL, 23 passed) met every
+  item of slack and clocks; open or failed there: electrical (69
+  scan-enable pins), constrained (read-tap hold in shift mode), sdc (`tool:`
+  row), levels and record. The fixes for electrical and constrained are in
+  route-13's build, which did not reach sign-off.
+- Flat timing passed in both modes at SS and FF on route-12; the flat
+  `clk_core` skew missed by 6.3 ps there (106.3 ps at SS), set by the
+  partitions' lockup latches, which route-13 moves one tree stage earlier.
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
 another run. Route-12's figures are from flow commit 92220ee, sign-off
-without the release bars and own checks on the same build, whose partition
-is route-11's (commit 683349d) byte for byte.
+without the release bars and own checks on the same build. Route-13's are
+from commit 9d37c01 (the partition's sign-off without the release bars and
+its own checks; the top did not reach sign-off).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +38.1 ps (sign-off, both modes, all corners) | route-12 |
-| Hold at SS, TT and FF, partition | met | +4.1 ps (sign-off) | route-12 |
+| Setup at SS, 5% OCV, partition | met | +33.4 ps (sign-off, both modes, all corners) | route-13 |
+| Hold at SS, TT and FF, partition | met | +4.0 ps (sign-off) | route-13 |
 | Setup, top | met | +16.0 ps (sign-off, both modes, all corners; release 1.0: -153.2 ps) | route-12 |
 | Hold, top | met | +0.025 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-12 |
 | Setup and hold, flat across both levels | met | func: setup +4.4 ps at SS, hold +14.6 ps at SS and +0.3 ps at FF; shift: setup +565.7 ps, hold +25.8 ps at SS and +1.4 ps at FF | route-12, `scripts/flat_timing` |
@@ -70,18 +73,18 @@ is route-11's (commit 683349d) byte for byte.
 | Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | 69 scan-enable pins over at SS, worst 175.1 ps (open; the fix is committed after the run and not yet built); capacitance and fanout met | route-12 |
 | Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-12, `scripts/gated_share` |
 | SLVT share of cells | 25% or less | 0% | route-12, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.1% of the scan netlist at the floorplan; 56.1% after placement (open) | route-12, `scripts/utilization` |
-| Starting utilization, top | 50% | 50.6% | route-12, `scripts/utilization` |
+| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-13 (floorplan unchanged since route-11), `scripts/utilization` |
+| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-13, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.813% and 1.025% at an activity that draws twice the workload's power (open); top: 0.48% (VDD) and 0.50% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-12 (release 1.0 for the IR-only run) |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.812% and 1.034% (route-13) at an activity that draws twice the workload's power (open); top: 0.48% (VDD) and 0.50% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-12 (release 1.0 for the IR-only run) |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
-| Cells per partition (routed) | about 22,000 | 24,629 (21,791 after synthesis) | route-12 |
+| Cells per partition (routed) | about 22,000 | 24,633 (21,791 after synthesis) | route-13 |
 | Top's own cells (routed) | about 16,000 | 39,408 (27,108 after synthesis) | route-12 |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
 | Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-12, `scripts/scan_shift` |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-12 (top), route-13 (partition), `scripts/scan_shift` |
 
 ## Closed and open
 
@@ -104,7 +107,7 @@ Closed for release 1.0:
   integration notes (`doc/integration.rst`) and layout pictures by module
   (`make picture`).
 
-Closed after release 1.0 (route-10 to route-12):
+Closed after release 1.0 (route-10 to route-13):
 
 - The partition's electrical check: route-10 left 11 scan-enable pins at up
   to 161.5 ps against 160 ps; with a slew margin at global routing and in the
@@ -121,28 +124,44 @@ Closed after release 1.0 (route-10 to route-12):
   1.0: -153.2 ps and -35.4 ps), its clocks check (clock-pin slew at TT 56.3 ps
   against 60 ps) and flat timing in both modes at SS and FF.
 
-Open (each stands in `signoff/pending`):
+- Starting utilization is read where the locked limits define it, on the
+  frozen RTL's scan netlist in the floorplan: 54.5% in the partition and
+  49.5% at the top (targets 54% and 50%, 2 points either way). After
+  placement the partition's cells fill 56.1%, which the check judged until
+  route-12.
 
-- The top's slew: 69 scan-enable pins at up to 175.1 ps against 160 ps at SS
-  (route-12). No repair after placement touches the scan-enable trees, since
-  the functional constraints hold `scan_en` at 0 by case analysis. Global
-  routing and the ECO now lift the case around their slew repair, as the
-  placement stage does; committed after the run, not yet built.
-- The top's `constrained` check: in shift mode the read-tap inputs were timed
-  for setup with hold cut, and a clocked port keeps its hold check. The
-  shift constraints now cut every path from the taps (nothing that they
-  carry is captured in that mode); committed after the run, not yet built.
-  With it, the command's `constrained` and `exceptions` checks pass on
-  route-12's layout (a run of those checks alone).
-- `clk_core` skew at SS: 106.3 ps against 100 ps (route-12), between the
-  top's host port registers (432.1 ps) and the partitions' scan lockup
-  latches at their falling edge (up to 538.4 ps); the flops alone span
-  83.5 ps.
+Open (each stands in `signoff/pending`, except the ECO's own faults):
+
+- The top's ECO (route-13): its second round stops in `repair_design` with
+  `RSZ-0074` (a net whose global route in the ECO's session reaches seven of
+  its eight loads), so `make signoff` does not reach the top's finish and
+  sign-off on this commit. A probe with placement estimates under the SPEF
+  avoided the error but left four slew violations and 0.7 ps of hold, and
+  was not committed. Its first round's router stopped twice on untouched
+  flops' pins (`DRT-1231`) and routed on the third attempt; each attempt
+  costs about 30 minutes at the top, however few nets it routes.
+- The top's slew: 69 scan-enable pins at up to 175.1 ps against 160 ps at
+  SS in route-12's sign-off. Global routing and the ECO now lift the case
+  analysis around their slew repair; route-13 built that (31 slew
+  violations after routing, 11 after the ECO's first round, on the flow's
+  SPEF) without reaching sign-off.
+- The top's `constrained` check: the shift constraints now cut every path
+  from the read taps; the command's `constrained` and `exceptions` checks
+  passed with them on route-12's layout (a run of those checks alone);
+  route-13 built them without reaching sign-off.
+- `clk_core` skew at SS: 106.3 ps against 100 ps (route-12), set by the
+  partitions' scan lockup latches at their falling edge (up to 538.4 ps;
+  the flops alone span 83.5 ps). Route-13 hangs each latch one tree stage
+  earlier (on the partition alone its falling edge now comes 27 ps before
+  the latest flop's rising edge). A probe on route-13's first ECO round,
+  finished by hand in a scratch folder (not built by `make`), read 76.6 ps
+  at SS and 50.4 ps at FF flat; the row stays open until a built top
+  measures it.
 - The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows, tried again with signoff 1.6d in
-  route-12); `scripts/ir_drop` stands in. With them, `levels` at the top.
+  `macro_mw` of 0.0 (`tool:` rows, tried again in route-13);
+  `scripts/ir_drop` stands in (0.812% and 1.034% at twice the workload's
+  power, open). With them, `levels` at the top.
 - The top's `sdc` check on the read-tap budgets (`tool:` row).
-- The partition's utilization after placement.
 
 ## Layout
 
