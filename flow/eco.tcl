@@ -14,12 +14,19 @@ set block [ord::get_db_block]
 # corners: taken as it stands in this session, extraction read a hold miss of
 # 113 ps where the SPEF gives 19 ps (route-9), and it changes the wires that
 # this session writes. The nets that the repair changes need estimates of
-# their own, so the global routes are estimated first and the SPEF read over
-# them: with the SPEF alone, the repair saw no wire on its new nets and left
-# two BUFx2 wire buffers on lane 0's table address at -35.3 ps (scratch run on
-# release 1.0's routing).
+# their own, so they are estimated first and the SPEF read over them: with
+# the SPEF alone, the repair saw no wire on its new nets and left two BUFx2
+# wire buffers on lane 0's table address at -35.3 ps (scratch run on release
+# 1.0's routing). The estimates are placement's Steiner trees, not the global
+# routes: with global-route estimates, repair_design builds each net's tree
+# from this session's global routes, and route-13's second round stopped
+# (RSZ-0074) on a net whose global route reached seven of its eight loads. On
+# that round's database, the repair with placement estimates left no slew or
+# capacitance violation, setup +10.6 ps and hold +4.4 ps before routing
+# (scratch run). The global routes are still made, for the incremental
+# routing of the changed nets.
 global_route -congestion_report_file $build/reports/$tag.congestion.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef $build/$source.spef
 report_stage [expr {$round == 1 ? "routed" : "eco[expr {$round - 1}]"}]
 

@@ -179,10 +179,10 @@ repair walks every net. The ECO stage failed, so ``make signoff`` stopped
 before the top's finish stage and its sign-off (``make: *** [Makefile:225:
 signoff] Error 1``), after printing the partition's sign-off.
 
-Probe: round 2's repair on a copy of this round's database
-(``eco.odb``, ``eco.spef``), with placement estimates in place of the
-global routes under the SPEF and stopped before routing, ran without the
-error:
+Probe: round 2's repair on a copy of this round's database (``eco.odb``,
+``eco.spef``), with placement estimates in place of the global routes under
+the SPEF, stopped before routing (``flow/eco.tcl`` with that one line
+changed and an exit after the repair), ran without the error:
 
 ::
 
@@ -190,11 +190,19 @@ error:
     [INFO RSZ-0038] Inserted 7 buffers in 7 nets.
     [INFO RSZ-0098] No setup violations found
     [INFO RSZ-0046] Found 2 endpoints with hold violations.
-    PROBE: slew violations after repair 4
-    probe: worst setup slack 10.6 ps, total negative slack 0.0 ps, worst hold slack -0.7 ps
+        final |       0 |       0 |            0 |    +0.0% |   4.372 |   0.000 | u_lane1.pending_count[6]_reg/SI
+    PROBE: slew violations after repair 0, capacitance 0
+    probe: worst setup slack 10.6 ps, total negative slack 0.0 ps, worst hold slack 4.4 ps
 
-It leaves four slew violations and 0.7 ps of hold on the SPEF, so it is no
-fix as it stands, and it was not committed.
+The hold misses were on scan-in nets that the slew repair buffered, so the
+hold repair found nothing left to do. A first try of the same probe read
+the SPEF once more after the repair and reported four slew violations and
+-0.7 ps of hold; that read put the old wires back on the nets the repair
+had changed (``STA-1651 ... not connected to net`` on each of them), so
+those figures were not taken. The change (placement estimates under the
+SPEF, global routes kept for the incremental routing) is committed after
+this build as ``flow/eco.tcl``; it is judged only before routing, on this
+one round, and is not built.
 
 Top, stage by stage, against ``route-12``:
 
@@ -256,10 +264,9 @@ checks need its finished build and did not run.
 Next
 ----
 
-- The ECO's second round needs a repair that does not stop on a net whose
-  global route misses a load. The probe above shows that placement
-  estimates avoid the error but do not close the round; the choice is made
-  on the next build, judged on this round's database before routing.
+- The ECO's repair now estimates the nets it changes by placement under the
+  SPEF (committed after this build, judged on this round's database before
+  routing only); the next build shows whether its routed result holds.
 - Every ECO routing of the top costs about 30 minutes whatever it routes,
   and its stops on untouched pins cost a whole attempt each. Both stops came
   at the start of the router's third iteration, on scan flops in ``MX``

@@ -39,7 +39,7 @@ below are still `route-12`'s (flow commit 92220ee). Release 1.0 (commit
   attempt routed clean (+10.6 ps setup, -5.1 ps hold, 11 slew violations).
   The second round stopped in its slew repair (`RSZ-0074`: the global route
   of one net reached seven of its eight loads), and `make signoff` ended
-  there. The fix is not made yet.
+  there. A fix is committed after the run and not built.
 - The top's last sign-off (route-12, SIGNOFF FAIL, 23 passed) met every
   item of slack and clocks; open or failed there: electrical (69
   scan-enable pins), constrained (read-tap hold in shift mode), sdc (`tool:`
@@ -135,9 +135,10 @@ Open (each stands in `signoff/pending`, except the ECO's own faults):
 - The top's ECO (route-13): its second round stops in `repair_design` with
   `RSZ-0074` (a net whose global route in the ECO's session reaches seven of
   its eight loads), so `make signoff` does not reach the top's finish and
-  sign-off on this commit. A probe with placement estimates under the SPEF
-  avoided the error but left four slew violations and 0.7 ps of hold, and
-  was not committed. Its first round's router stopped twice on untouched
+  sign-off on route-13's commit. The ECO now estimates the nets it changes
+  by placement under the SPEF; on route-13's round-1 database that repair
+  ran without the error and left no slew violation, setup +10.6 ps and hold
+  +4.4 ps before routing (a probe). Committed after route-13, not built. Its first round's router stopped twice on untouched
   flops' pins (`DRT-1231`) and routed on the third attempt; each attempt
   costs about 30 minutes at the top, however few nets it routes.
 - The top's slew: 69 scan-enable pins at up to 175.1 ps against 160 ps at
