@@ -241,6 +241,26 @@ nothing signed; they show where the tree stands:
 the latest sink is now at 511.6 ps, 4 ps under ``route-12``'s latest flop
 (515.6 ps), and the skew 76.6 ps.
 
+``scripts/flat_timing --build`` on the same scratch folder:
+
+::
+
+    flat_timing: FAIL: dampier_ppr flat, func ss setup 5.1 ps TNS 0.0 ps, hold 4.2 ps TNS 0.0 ps; shift ss setup 573.0 ps TNS 0.0 ps, hold 26.9 ps TNS 0.0 ps; func ff setup 216.1 ps TNS 0.0 ps, hold -4.5 ps TNS -7.6 ps; shift ff setup 747.3 ps TNS 0.0 ps, hold 6.7 ps TNS 0.0 ps
+    Worst hold paths, func at ff
+         -4.5  u_return_bus.middle_data[405]_reg/QN -> u_lane0.compute_data[224]_reg/SI (clk_core to clk_core)
+         -0.8  u_channel3/u_record_fifo.read_pointer[3]_reg/QN -> u_channel3/u_record_fifo.u_ram.u_ram/raddr_in[3] (clk_core to clk_core)
+         -0.8  u_channel0/u_record_fifo.read_pointer[3]_reg/QN -> u_channel0/u_record_fifo.u_ram.u_ram/raddr_in[3] (clk_core to clk_core)
+
+The -4.5 ps is the top's own hold miss after the first round (the flow read
+-5.1 ps on the same path), which the second round was to repair. The
+-0.8 ps paths lie inside the partitions, from the record FIFO's read pointer
+to its register file's address, which the partition's own sign-off meets
+(+4.0 ps at its worst endpoint); flat timing reads hold inside a block a few
+picoseconds worse than the block alone (``route-12`` flat: +0.3 ps), and the
+partition's flow closed hold with 1.8 ps. The partition's hold margin
+(``cts_hold_margin`` 5 ps, met at the clock tree and eroded by routing) is
+therefore thin for the flat check; that is open, not changed here.
+
 Own checks
 ----------
 
@@ -273,7 +293,12 @@ Next
   orientation. Routing each round once with those stops in mind (for
   instance, destroying the wires of every scan-enable and scan-in pin's net
   beside the changed cells) is the next thing to judge; it is not tried.
-- ``make signoff`` then builds the top from its ECO on; the partition's
-  stages are final unless the ECO's shared scripts change, in which case
-  its ECO runs again (101 s) and, with nothing to repair, writes the same
-  database.
+- ``make signoff`` then builds the top from its ECO on. The partition's ECO
+  ran again on the changed ``flow/eco.tcl`` after this record (118 s,
+  nothing to repair) and wrote the same database byte for byte (``eco.odb``
+  and ``final.odb`` checksums unchanged; finish and views ``inputs
+  unchanged``), so the partition's stages and views are final for that
+  commit.
+- Flat hold inside the partitions (-0.8 ps at FF on the probe) asks for more
+  hold margin in the partition's routing or ECO; it would rebuild both
+  levels.

@@ -163,6 +163,11 @@ Open (each stands in `signoff/pending`, except the ECO's own faults):
   `scripts/ir_drop` stands in (0.812% and 1.034% at twice the workload's
   power, open). With them, `levels` at the top.
 - The top's `sdc` check on the read-tap budgets (`tool:` row).
+- Flat hold inside the partitions: the probe on route-13's first ECO round
+  read -0.8 ps at FF on the record FIFO's register-file address (the
+  partition alone: +4.0 ps in sign-off), besides the top's own -4.5 ps that
+  the ECO's second round was to repair. The partition closes hold with too
+  little margin for flat timing; not changed yet.
 
 ## Layout
 
