@@ -204,6 +204,21 @@ SPEF, global routes kept for the incremental routing) is committed after
 this build as ``flow/eco.tcl``; it is judged only before routing, on this
 one round, and is not built.
 
+Probe, continued: the whole of round 2 (``flow/eco.tcl`` as committed in
+``9b39f9b``, ``ECO_ROUND=2``, 8 threads) on the same scratch copy, run by
+hand after this record was first written, placed 8 cells, routed 1,497 nets
+again without a stop (1,725, 976, ... 4, 4 and 0 violations) and ended at:
+
+::
+
+    eco2: worst setup slack 10.1 ps, total negative slack 0.0 ps, worst hold slack -0.6 ps
+    ECO: slew violations 0, capacitance violations 0 after routing
+
+Slew is closed on the routed wires; hold, +4.4 ps on the repair's estimates,
+is -0.6 ps once routed and extracted. A database built this way is not
+``make``'s and was not signed off; it says that the top's ECO needs more
+hold margin than its 3 ps, or a third round, to close hold after routing.
+
 Top, stage by stage, against ``route-12``:
 
 ========================  ==================  ==================

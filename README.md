@@ -138,7 +138,10 @@ Open (each stands in `signoff/pending`, except the ECO's own faults):
   sign-off on route-13's commit. The ECO now estimates the nets it changes
   by placement under the SPEF; on route-13's round-1 database that repair
   ran without the error and left no slew violation, setup +10.6 ps and hold
-  +4.4 ps before routing (a probe). Committed after route-13, not built. Its first round's router stopped twice on untouched
+  +4.4 ps before routing (a probe); a hand run of the whole round on that
+  copy routed clean and read setup +10.1 ps, hold -0.6 ps, no slew
+  violation. Committed after route-13, not built; hold after the ECO's
+  routing still needs margin. Its first round's router stopped twice on untouched
   flops' pins (`DRT-1231`) and routed on the third attempt; each attempt
   costs about 30 minutes at the top, however few nets it routes.
 - The top's slew: 69 scan-enable pins at up to 175.1 ps against 160 ps at
