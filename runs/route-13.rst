@@ -207,7 +207,7 @@ one round, and is not built.
 Probe, continued: the whole of round 2 (``flow/eco.tcl`` as committed in
 ``9b39f9b``, ``ECO_ROUND=2``, 8 threads) on the same scratch copy, run by
 hand after this record was first written, placed 8 cells, routed 1,497 nets
-again without a stop (1,725, 976, ... 4, 4 and 0 violations) and ended at:
+again without a stop (1,725, 104 and 87 violations, then 4, 4 and 0; 40 minutes) and ended at:
 
 ::
 
