@@ -78,6 +78,9 @@ set shift_hold_margin 10                         ;# ps, in shift mode only
 # ECO
 set eco_slew_margin 5                           ;# percent, on the routed and extracted wires
 set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
-set eco_hold_margin 3                            ;# ps
+# Hold after the ECO's own routing reads lower than the repair's estimate: in a
+# hand run of route-13's second round (scratch), a path that the repair left at
+# +3 ps or more read -0.6 ps once routed and extracted (u_lane0.compute_mask[16]_reg/SI, FF).
+set eco_hold_margin 6                            ;# ps
 set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again
 set eco_access_retries 2                         ;# routings again around a pin without access (DRT-1231)
