@@ -5,6 +5,16 @@ create_clock -name clk_core_test -period $period [get_ports clk_core_test]
 create_clock -name clk_ch -period $period [get_ports clk_ch]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# The top delivers clk_core and clk_core_test on two pins, from a common trunk buffer through
+# the top's own cells: three balance buffers to clk_core, the gate_test ICG and two buffers to
+# clk_core_test. A path between the two clocks here sees both pins as ideal, while flat timing
+# adds the OCV of those 34 to 40 ps (FF) and 65 to 76 ps (SS) past the common point, and the
+# gate branch's lag: 5.6 ps at FF and 10.8 ps at SS on the record FIFO's read address (route-13,
+# flat, first ECO round finished outside make). The crossings carry 12 ps more for both checks.
+set_clock_uncertainty -setup 40 -from [get_clocks clk_core] -to [get_clocks clk_core_test]
+set_clock_uncertainty -setup 40 -from [get_clocks clk_core_test] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 20 -from [get_clocks clk_core] -to [get_clocks clk_core_test]
+set_clock_uncertainty -hold 20 -from [get_clocks clk_core_test] -to [get_clocks clk_core]
 
 # MODE
 # Functional mode holds the test controls low, so the clock gates follow their enables and scan muxes take D.

@@ -177,6 +177,43 @@ its path has the cycle less that lead.
 The budget rests on the worst lead of the plan. Flat timing checks the enable
 again with the gate's real lead.
 
+Core clock pins
+---------------
+
+The top delivers ``clk_core`` and ``clk_core_test`` on two pins, from one
+trunk buffer: ``clk_core`` through balance buffers, ``clk_core_test`` through
+``gate_test<c>`` and its balance buffers. The partition's constraints define a
+clock on each pin, both ideal at the pin, so a path between them sees none of
+what lies between the trunk buffer and the pins. Flat timing adds the OCV of
+those cells and wires past the common point and the gate branch's lag. On the
+record FIFO's read address (``read_pointer`` to the ``fakeregfile_64x64``'s
+``raddr_in``, ``clk_core`` to ``clk_core_test``), ``route-13``'s first ECO
+round, finished outside make, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Trunk buffer to ``clk_core`` pin (early)
+     - Trunk buffer to ``clk_core_test`` pin (late)
+     - Difference
+   * - FF
+     - 34.4 ps
+     - 40.0 ps
+     - 5.6 ps
+   * - SS
+     - 65.2 ps
+     - 76.0 ps
+     - 10.8 ps
+
+That path held at +4.8 ps in the partition's sign-off and at -0.8 ps flat at
+FF. The crossings between the two clocks therefore carry 12 ps more
+uncertainty in both directions, for setup (40 ps) and hold (20 ps), which
+covers the SS figure with 1 ps to spare. Flat timing checks the crossings
+again with the real figures. The budget is judged on ``route-13``'s placed
+partition in a scratch run, outside make (``runs/route-14.rst``); no build
+has used it yet.
+
 Shift mode
 ----------
 
