@@ -70,8 +70,9 @@ proc eco_destroy_wires {nets} {
 }
 
 # Runs the detailed router once. Returns the pin that it found without an
-# access point (DRT-1231), as the database names it, or an empty string when
-# it routed; any other stop is an error. The router is never run twice in one
+# access point (DRT-1231), as the database names it, or "net NAME" for a net
+# that it left open (DRT-0206), or an empty string when it routed; any other
+# stop is an error. The router is never run twice in one
 # session: a second call routes incrementally on the state of the first, and
 # after a stop that state is stale (route-11's top: every net routed again in
 # the session that had stopped, and the 323 violations left by the stopped
@@ -83,11 +84,18 @@ proc eco_detailed_route {tag} {
             -droute_end_iter 64 -verbose 1]} message]} {
         return ""
     }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-        error "the detailed router stopped ($message)"
+    # A net that the router left open (DRT-0206, route-14's second round on
+    # net18130, "1 pin not visited") is recorded as "net NAME" and handled
+    # like a pin without access: its cells' surroundings are routed again.
+    if {[regexp {Pin (\S+) does not have access point} $output -> pin]} {
+        puts "ECO: the detailed router stopped on $pin ($message)"
+        return $pin
     }
-    puts "ECO: the detailed router stopped on $pin ($message)"
-    return $pin
+    if {[regexp {checkConnectivity break, net (\S+)} $output -> net]} {
+        puts "ECO: the detailed router left net $net open ($message)"
+        return "net $net"
+    }
+    error "the detailed router stopped ($message)"
 }
 
 # After routing: the checks, the database, and the extracted wires.

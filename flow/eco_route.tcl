@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/eco_common.tcl
 # An ECO round whose detailed routing stopped on a pin without an access point
-# (DRT-1231), routed again in a fresh session from the round's placed
+# (DRT-1231), or that left a net open (DRT-0206), routed again in a fresh session from the round's placed
 # database, which flow/eco.tcl kept. Each attempt destroys, besides the
 # round's own unrouted nets, the wires of every recorded pin's cell and of its
 # neighbours: the answer to that error in the ASAP7 notes of 'signoff help
@@ -26,6 +26,16 @@ if {$full} {
 } else {
     set cells {}
     foreach pin $pins {
+        if {[regexp {^net (\S+)$} $pin -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "the database holds no net $name"
+            }
+            foreach iterm [$net getITerms] {
+                lappend cells [$iterm getInst]
+            }
+            continue
+        }
         set iterm [$block findITerm $pin]
         if {$iterm eq "NULL"} {
             error "the database holds no pin $pin"

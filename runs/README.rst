@@ -282,6 +282,17 @@ standard-cell area of the level without taps.
      - 39,234 (flow)
      - not measured
 
+   * - ``route-14``
+     - ``dampier_ppr``
+     - ECO only, hold margin 6 ps: round 1 routed on its fourth attempt (every net) after three ``DRT-1231`` stops (-9.3 ps, -1.0 ps hold, 33 slew); round 2 stopped with ``DRT-0206``; no sign-off. A fresh-session routing of round 2 outside make: +9.6 ps, +4.9 ps, 0 slew
+     - -9.3 (flow)
+     - 0
+     - -1.0 (flow)
+     - 0
+     - 0 (router)
+     - 39,228 (flow)
+     - not measured
+
 Records:
 
 - ``place-1.rst``: the first partition placement and the cell count.
@@ -322,6 +333,9 @@ Records:
   the top's first sign-off since release 1.0 (setup, hold and clocks pass;
   flat timing passes), the causes of its remaining slew misses, and the
   changes made after it.
+- ``route-14.rst``: the top's ECO with 6 ps of hold margin (stopped in round 2 on
+  ``DRT-0206``; routed clean by hand in a fresh session), and the core clock
+  pin budget judged on the partition in a scratch run.
 - ``route-13.rst``: both levels rebuilt with the slew, ECO, shift and lockup
   changes; the partition signed off (only the ``tool:`` rows open); the top's
   ECO stopped twice on pins without access and then in its second round's

@@ -21,12 +21,18 @@ clock gates (yellow). The partition's picture,
 `runs/ppr_channel_layout.png`, is route-13's (commit 9d37c01).
 
 **The design is not signed off.** Neither level has a SIGNOFF PASS. The
-latest build, `route-13` (`runs/route-13.rst`), ran `make signoff` on
-commit 9d37c01 and rebuilt both levels with the changes that `route-12` left
-unbuilt. The partition was rebuilt and signed off; the top's ECO stopped in
-its second round, so the top has no sign-off on this build, and its figures
-below are still `route-12`'s (flow commit 92220ee). Release 1.0 (commit
-67175ba, `runs/release-1.0.rst`) is the last run with the release bars.
+latest build, `route-14` (`runs/route-14.rst`), ran `make signoff` on
+commit ae69a3e: only the top's ECO ran (hold margin 6 ps); its second round
+stopped when the router left one net open (`DRT-0206`), so the top again
+has no sign-off, and its figures below are still `route-12`'s (flow commit
+92220ee). Routed again by hand in a fresh session (outside make), that round
+met setup (+9.6 ps), hold (+4.9 ps) and slew in the flow; the stage now
+does this by itself (committed after the build, not built). The partition's
+constraints now budget the top's clock paths between its `clk_core` and
+`clk_core_test` pins (flat hold -0.8 ps inside the partitions in route-13's
+probe); judged on the partition in a scratch run, not built at either level.
+Release 1.0 (commit 67175ba, `runs/release-1.0.rst`) is the last run with
+the release bars.
 
 - The partition (route-13, SIGNOFF OPEN) passes every check that the
   command can run, 27 of them (setup +33.4 ps, hold +4.0 ps), and leaves
