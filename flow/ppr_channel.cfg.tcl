@@ -61,6 +61,10 @@ set groute_setup_margin 0
 # ECO
 set eco_slew_margin 5                           ;# percent, on the routed and extracted wires
 set eco_setup_margin 5                           ;# ps, on the routed and extracted wires
-set eco_hold_margin 3                            ;# ps
+# Hold after the ECO's own routing reads lower than the repair's estimate: in
+# route-15's first build the repair left the record FIFO's read address to its
+# register file at +3.2 ps, above a 3 ps margin, and it read -0.6 ps once
+# routed and extracted (u_record_fifo.u_ram.u_ram/raddr_in[1], FF).
+set eco_hold_margin 6                            ;# ps
 set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again
 set eco_access_retries 2                         ;# routings again around a pin without access (DRT-1231)

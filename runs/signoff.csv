@@ -22,15 +22,15 @@ ppr_channel,bench_compare_bursts_per_kcycle,1000
 ppr_channel,bench_cycles,160531
 ppr_channel,bench_workload_from_ns,5661.3
 ppr_channel,bench_workload_to_ns,35060.3
-ppr_channel,cell_area_um2,3739.62
+ppr_channel,cell_area_um2,3738.91
 ppr_channel,core_area_um2,6856.8
 ppr_channel,die_area_um2,7022.89
 ppr_channel,excepted_endpoints,132
 ppr_channel,exceptions,16
-ppr_channel,hold_slack_ns,0.004008
+ppr_channel,hold_slack_ns,0.005032
 ppr_channel,max_delays_ns,0.943
 ppr_channel,period_ns,0.943
-ppr_channel,setup_slack_ns,0.033395
+ppr_channel,setup_slack_ns,0.034769
 ppr_channel,synth_cells,21791
 ppr_channel,timed_endpoints,18548
-ppr_channel,wire_length_um,132514
+ppr_channel,wire_length_um,132391
