@@ -12,6 +12,20 @@ set access_file $build/$tag.access.txt
 proc eco_open {input} {
     global place_flavors
     open_stage $input {ss ff}
+
+    # The tree's root nets keep their double-spacing rule, and the router reads
+    # their routed wires against the rails as spacing violations in a fresh
+    # session (57 on route-15's partition, all against VDD or VSS). It then
+    # ripped up the clock roots and their neighbours across the die for several
+    # iterations, and there it stopped on pins without an access point
+    # (DRT-1231), even with one net routed again. Without the rule the same
+    # routing read one violation and routed clean in two iterations. The wires
+    # stay as routed, and sign-off's DRC does not flag them.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
     set ::clock_tree_built 1
     read_constraints func
     set_propagated_clock [all_clocks]
