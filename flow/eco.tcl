@@ -52,6 +52,12 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set net_pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set net_pins_before [$net getName] [eco_net_pins $net]
+    }
+}
 # Case analysis makes scan_en and test_mode constants, and repair_design
 # leaves constant nets alone, while sign-off's slew check reads them all the
 # same: the repair log's scan-enable tree stood at 175 ps after route-12's
@@ -97,6 +103,18 @@ puts "ECO: round $round: [llength $changed] new or resized cells"
 # can lose its access beside a new cell, and the router then stops
 # (DRT-1231, partition).
 set dirty [eco_dirty_nets $changed $eco_neighbour_halo]
+
+# A buffer that the setup repair removes leaves no changed cell behind, and the
+# net that survives it gains the buffer's loads without a wire to them: in
+# route-15's first round the router left such a net open (DRT-0206, _09841_,
+# "1 pin not visited"). Every net whose pins changed is routed again.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $net_pins_before $name]
+                              || [dict get $net_pins_before $name] ne [eco_net_pins $net])} {
+        dict set dirty $name $net
+    }
+}
 eco_destroy_wires $dirty
 puts "ECO: [dict size $dirty] nets routed again"
 # A fresh session's incremental routing reports a little congestion that the
@@ -112,6 +130,9 @@ repair_antennas -iterations 5 -ratio_margin 20
 write_db $unrouted
 file delete -force $access_file
 set pin [eco_detailed_route $tag]
+if {$pin eq "open"} {
+    exit 4
+}
 if {$pin ne ""} {
     set output [open $access_file w]
     puts $output $pin

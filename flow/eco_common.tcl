@@ -83,10 +83,20 @@ proc eco_destroy_wires {nets} {
     }
 }
 
+# The sorted pins of a net, to find the nets that a repair rewired.
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
 # Runs the detailed router once. Returns the pin that it found without an
-# access point (DRT-1231), as the database names it, or "net NAME" for a net
+# access point (DRT-1231), as the database names it, or "open" for a net
 # that it left open (DRT-0206), or an empty string when it routed; any other
-# stop is an error. The router is never run twice in one
+# stop is an error. The router prints the open net's name outside the
+# logger, so flow/eco.sh reads it from the session's output. The router is never run twice in one
 # session: a second call routes incrementally on the state of the first, and
 # after a stop that state is stale (route-11's top: every net routed again in
 # the session that had stopped, and the 323 violations left by the stopped
@@ -98,16 +108,16 @@ proc eco_detailed_route {tag} {
             -droute_end_iter 64 -verbose 1]} message]} {
         return ""
     }
-    # A net that the router left open (DRT-0206, route-14's second round on
-    # net18130, "1 pin not visited") is recorded as "net NAME" and handled
-    # like a pin without access: its cells' surroundings are routed again.
     if {[regexp {Pin (\S+) does not have access point} $output -> pin]} {
         puts "ECO: the detailed router stopped on $pin ($message)"
         return $pin
     }
-    if {[regexp {checkConnectivity break, net (\S+)} $output -> net]} {
-        puts "ECO: the detailed router left net $net open ($message)"
-        return "net $net"
+    # A net that the router left open (DRT-0206, route-14's second round on
+    # net18130, "1 pin not visited") is handled like a pin without access:
+    # its cells' surroundings are routed again.
+    if {[string match *DRT-0206* $message]} {
+        puts "ECO: the detailed router left a net open ($message)"
+        return "open"
     }
     error "the detailed router stopped ($message)"
 }

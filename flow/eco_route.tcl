@@ -50,6 +50,9 @@ if {$full} {
 global_route -congestion_report_file $build/reports/$tag.congestion.rpt
 repair_antennas -iterations 5 -ratio_margin 20
 set pin [eco_detailed_route $tag]
+if {$pin eq "open" && !$full} {
+    exit 4
+}
 if {$pin ne ""} {
     if {$full} {
         error "routing every net again stopped on $pin"
