@@ -58,6 +58,13 @@ foreach net [$block getNets] {
         dict set net_pins_before [$net getName] [eco_net_pins $net]
     }
 }
+# The incremental global routing starts before the repair, so that it sees the
+# nets that the repair creates. Started after it, the global router left two
+# of route-15's new nets in its second round without a route (net25045 and
+# net25050, a wire buffer's and a hold buffer's output), and the detailed
+# router passed over them in silence.
+global_route -start_incremental
+
 # Case analysis makes scan_en and test_mode constants, and repair_design
 # leaves constant nets alone, while sign-off's slew check reads them all the
 # same: the repair log's scan-enable tree stood at 175 ps after route-12's
@@ -90,7 +97,6 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -129,6 +129,17 @@ proc eco_write_result {tag} {
     if {$violations > 0} {
         flow_failure "detailed routing after the ECO ends with $violations violations"
     }
+    # The router passes over a net that has no global route without a word.
+    set unwired {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unwired [$net getName]
+        }
+    }
+    if {[llength $unwired]} {
+        flow_failure "[llength $unwired] nets have no wire after the ECO's routing" $unwired
+    }
     check_antennas -report_file $build/reports/$tag.antenna.rpt
     global_connect
     check_placement -verbose
