@@ -293,6 +293,27 @@ standard-cell area of the level without taps.
      - 39,228 (flow)
      - not measured
 
+   * - ``route-15``
+     - ``ppr_channel``
+     - rebuilt from placement with the clock pin budget; ECO hold margin 6 ps (53 cells, one ``DRT-1231`` stop); sign-off OPEN, 27 passed, only the ``tool:`` rows open
+     - +34.8 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,711 (flow)
+     - 3,738.9
+   * - ``route-15``
+     - ``dampier_ppr``
+     - rebuilt from the floorplan; ECO routed each round at the first attempt (clock roots' rule off, rewired nets routed again, incremental routing started before the repair); sign-off FAIL, 23 passed (clock leaf slew, a stale pending row, record before the record run)
+     - +11.1 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 0
+     - 0 (router)
+     - 39,100 (flow)
+     - 5,102.3
+
 Records:
 
 - ``place-1.rst``: the first partition placement and the cell count.
@@ -336,6 +357,11 @@ Records:
 - ``route-14.rst``: the top's ECO with 6 ps of hold margin (stopped in round 2 on
   ``DRT-0206``; routed clean by hand in a fresh session), and the core clock
   pin budget judged on the partition in a scratch run.
+- ``route-15.rst``: both levels rebuilt with the clock pin budget; the ECO's
+  access-point stops traced to the clock roots' non-default rule, and its open
+  and unrouted nets to the repair's rewiring; the top's first sign-off since
+  ``route-12`` (setup, hold, routing, DRC, LVS, power and IR pass), the flat
+  clock table met and one flat setup miss of 0.4 ps.
 - ``route-13.rst``: both levels rebuilt with the slew, ECO, shift and lockup
   changes; the partition signed off (only the ``tool:`` rows open); the top's
   ECO stopped twice on pins without access and then in its second round's

@@ -14,83 +14,76 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after routing](runs/dampier_ppr_layout.png)
 
-The top of `route-12` (flow commit 92220ee) after routing, fill left out:
-cells shaded by module, the four partitions along the south edge, the
-fail-row SRAMs upright in the north band, the `clk_core` trunk (red) and the
-clock gates (yellow). The partition's picture,
-`runs/ppr_channel_layout.png`, is route-13's (commit 9d37c01).
+The top of `route-15` (ECO scripts of commit 152d3b8) after routing, fill
+left out: cells shaded by module, the four partitions along the south edge,
+the fail-row SRAMs upright in the north band, the `clk_core` trunk (red) and
+the clock gates (yellow). The partition's picture,
+`runs/ppr_channel_layout.png`, is `route-15`'s too.
 
 **The design is not signed off.** Neither level has a SIGNOFF PASS. The
-latest build, `route-14` (`runs/route-14.rst`), ran `make signoff` on
-commit ae69a3e: only the top's ECO ran (hold margin 6 ps); its second round
-stopped when the router left one net open (`DRT-0206`), so the top again
-has no sign-off, and its figures below are still `route-12`'s (flow commit
-92220ee). Routed again by hand in a fresh session (outside make), that round
-met setup (+9.6 ps), hold (+4.9 ps) and slew in the flow; the stage now
-does this by itself (committed after the build, not built). The partition's
-constraints now budget the top's clock paths between its `clk_core` and
-`clk_core_test` pins (flat hold -0.8 ps inside the partitions in route-13's
-probe); judged on the partition in a scratch run, not built at either level.
-Release 1.0 (commit 67175ba, `runs/release-1.0.rst`) is the last run with
-the release bars.
+latest build, `route-15` (`runs/route-15.rst`), rebuilt both levels from
+commit 07f819d with the partition's clock pin budget, and went on through
+three ECO fixes committed during the build (839c98b, 81d5750, 152d3b8). The
+partition's ECO ran with the scripts of 839c98b and the top's with those of
+152d3b8, so no single commit reproduces it: `make` on the current commit runs
+the partition's ECO again and then rebuilds the top from its floorplan.
 
-- The partition (route-13, SIGNOFF OPEN) passes every check that the
-  command can run, 27 of them (setup +33.4 ps, hold +4.0 ps), and leaves
-  only power and IR open: the command refuses the locked `macro_mw` of 0.0
-  (`tool:` rows, tried again).
-- The top (route-13) routed with 31 slew violations left on the SPEF (85 in
-  route-12) and setup -14.2 ps, hold -6.5 ps in the flow. The ECO's first
-  round placed 51 cells; its router stopped twice on pins without an access
-  point (`DRT-1231`) on flops that the ECO had not touched, and the third
-  attempt routed clean (+10.6 ps setup, -5.1 ps hold, 11 slew violations).
-  The second round stopped in its slew repair (`RSZ-0074`: the global route
-  of one net reached seven of its eight loads), and `make signoff` ended
-  there. A fix is committed after the run and not built.
-- The top's last sign-off (route-12, SIGNOFF FAIL, 23 passed) met every
-  item of slack and clocks; open or failed there: electrical (69
-  scan-enable pins), constrained (read-tap hold in shift mode), sdc (`tool:`
-  row), levels and record. The fixes for electrical and constrained are in
-  route-13's build, which did not reach sign-off.
-- Flat timing passed in both modes at SS and FF on route-12; the flat
-  `clk_core` skew missed by 6.3 ps there (106.3 ps at SS), set by the
-  partitions' lockup latches, which route-13 moves one tree stage earlier.
+- The partition (SIGNOFF OPEN) passes every check that the command can run,
+  27 of them (setup +34.8 ps, hold +5.0 ps), and leaves only power and IR
+  open: the command refuses the locked `macro_mw` of 0.0 (`tool:` rows,
+  tried again).
+- The top (SIGNOFF FAIL, 23 passed) meets setup (+11.1 ps) and hold
+  (+1.6 ps) at every corner in both modes, and passes routing, DRC, LVS,
+  power (29.8 mW) and IR (0.49%). It fails `clocks` and stays open on
+  `electrical` on one `clk_core` leaf whose buffer sits about 35 um from its
+  32 sinks (169.5 ps of slew at SS, 167.4 ps at TT). Its other misses are a
+  stale pending row (removed since), the record check (run before the record
+  run), the `tool:` row on the channel clocks' port budgets and `levels`.
+- The ECO now routes each round at the first attempt: the router's stops on
+  pins without access (`DRT-1231`) came from the clock roots' non-default
+  rule, which a fresh session read as 57 spacing violations against the
+  rails.
+- Own checks: the flat clock table is met (`clk_core` skew 84.1 ps at SS);
+  flat timing misses setup by 0.4 ps on one path at SS and meets hold; the
+  IR stand-in misses (0.814% and 0.840% at twice the workload's power); the
+  rest pass.
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
-another run. Route-12's figures are from flow commit 92220ee, sign-off
-without the release bars and own checks on the same build. Route-13's are
-from commit 9d37c01 (the partition's sign-off without the release bars and
-its own checks; the top did not reach sign-off).
+another run. Route-15's figures are from the build described above (the
+partition's ECO scripts of 839c98b, the top's of 152d3b8), sign-off without
+the release bars and own checks on the same databases. Route-12's are from
+flow commit 92220ee.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +33.4 ps (sign-off, both modes, all corners) | route-13 |
-| Hold at SS, TT and FF, partition | met | +4.0 ps (sign-off) | route-13 |
-| Setup, top | met | +16.0 ps (sign-off, both modes, all corners; release 1.0: -153.2 ps) | route-12 |
-| Hold, top | met | +0.025 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-12 |
-| Setup and hold, flat across both levels | met | func: setup +4.4 ps at SS, hold +14.6 ps at SS and +0.3 ps at FF; shift: setup +565.7 ps, hold +25.8 ps at SS and +1.4 ps at FF | route-12, `scripts/flat_timing` |
-| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 538.4 ps at SS, 311.1 ps at FF | route-12, `scripts/clock_table` |
-| `clk_core` skew, flat | 100 ps or less | 106.3 ps at SS (open: 432.1 ps at the host port registers to 538.4 ps at the partitions' lockup latches' falling edge; the flops alone 83.5 ps), 53.5 ps at FF | route-12, `scripts/clock_table` |
-| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 263.2 to 296.1 ps, skew 31.8 ps at SS; 22.0 ps at FF | route-12, `scripts/clock_table` |
-| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-12, `scripts/clock_table` |
-| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | port registers within 43.1 ps at SS (`host_row[79]_reg`), clock-pin slew 56.3 ps at TT | route-12 |
-| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | 69 scan-enable pins over at SS, worst 175.1 ps (open; the fix is committed after the run and not yet built); capacitance and fanout met | route-12 |
-| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-12, `scripts/gated_share` |
-| SLVT share of cells | 25% or less | 0% | route-12, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-13 (floorplan unchanged since route-11), `scripts/utilization` |
-| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-13, `scripts/utilization` |
+| Setup at SS, 5% OCV, partition | met | +34.8 ps (sign-off, both modes, all corners) | route-15 |
+| Hold at SS, TT and FF, partition | met | +5.0 ps (sign-off) | route-15 |
+| Setup, top | met | +11.1 ps (sign-off, both modes, all corners; release 1.0: -153.2 ps) | route-15 |
+| Hold, top | met | +1.6 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-15 |
+| Setup and hold, flat across both levels | met | func: setup -0.4 ps at SS on one path (open), +214.1 ps at FF, hold +10.9 ps at SS and +5.0 ps at FF; shift: setup +573.8 ps, hold +26.6 ps at SS and +6.6 ps at FF | route-15, `scripts/flat_timing` |
+| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 513.3 ps at SS, 314.5 ps at FF | route-15, `scripts/clock_table` |
+| `clk_core` skew, flat | 100 ps or less | 84.1 ps at SS (429.2 to 513.3 ps; route-12: 106.3 ps), 57.3 ps at FF | route-15, `scripts/clock_table` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 265.8 to 296.0 ps, skew 28.8 ps at SS; 19.3 ps at FF | route-15, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-15, `scripts/clock_table` |
+| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | port registers met; clock-pin slew 167.4 ps at TT on one `clk_core` leaf, 66 pins over 60 ps (open; route-12: 56.3 ps) | route-15 |
+| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | 18 clock pins of one `clk_core` leaf over at SS, worst 169.5 ps (open; route-12's 69 scan-enable pins are gone); capacitance and fanout met | route-15 |
+| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-15, `scripts/gated_share` |
+| SLVT share of cells | 25% or less | 0% | route-15, `scripts/slvt_share` |
+| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-15 (floorplan unchanged since route-11), `scripts/utilization` |
+| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-15, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.812% and 1.034% (route-13) at an activity that draws twice the workload's power (open); top: 0.48% (VDD) and 0.50% (VSS) in sign-off, where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-12 (release 1.0 for the IR-only run) |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.814% and 0.840% (route-15) at an activity that draws twice the workload's power (open); top: 0.49% in sign-off (route-15; route-12: 0.48% on VDD and 0.50% on VSS), where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-15 (release 1.0 for the IR-only run) |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
-| Cells per partition (routed) | about 22,000 | 24,633 (21,791 after synthesis) | route-13 |
-| Top's own cells (routed) | about 16,000 | 39,408 (27,108 after synthesis) | route-12 |
+| Cells per partition (routed) | about 22,000 | 24,711 (21,791 after synthesis) | route-15 |
+| Top's own cells (routed) | about 16,000 | 39,100 (27,108 after synthesis) | route-15 |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
 | Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-12 (top), route-13 (partition), `scripts/scan_shift` |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-15, `scripts/scan_shift` |
 
 ## Closed and open
 
@@ -136,47 +129,36 @@ Closed after release 1.0 (route-10 to route-13):
   placement the partition's cells fill 56.1%, which the check judged until
   route-12.
 
-Open (each stands in `signoff/pending`, except the ECO's own faults):
+Closed in route-15:
 
-- The top's ECO (route-13): its second round stops in `repair_design` with
-  `RSZ-0074` (a net whose global route in the ECO's session reaches seven of
-  its eight loads), so `make signoff` does not reach the top's finish and
-  sign-off on route-13's commit. The ECO now estimates the nets it changes
-  by placement under the SPEF; on route-13's round-1 database that repair
-  ran without the error and left no slew violation, setup +10.6 ps and hold
-  +4.4 ps before routing (a probe); a hand run of the whole round on that
-  copy routed clean and read setup +10.1 ps, hold -0.6 ps, no slew
-  violation. Committed after route-13, not built; hold after the ECO's
-  routing still needs margin. Its first round's router stopped twice on untouched
-  flops' pins (`DRT-1231`) and routed on the third attempt; each attempt
-  costs about 30 minutes at the top, however few nets it routes.
-- The top's slew: 69 scan-enable pins at up to 175.1 ps against 160 ps at
-  SS in route-12's sign-off. Global routing and the ECO now lift the case
-  analysis around their slew repair; route-13 built that (31 slew
-  violations after routing, 11 after the ECO's first round, on the flow's
-  SPEF) without reaching sign-off.
-- The top's `constrained` check: the shift constraints now cut every path
-  from the read taps; the command's `constrained` and `exceptions` checks
-  passed with them on route-12's layout (a run of those checks alone);
-  route-13 built them without reaching sign-off.
-- `clk_core` skew at SS: 106.3 ps against 100 ps (route-12), set by the
-  partitions' scan lockup latches at their falling edge (up to 538.4 ps;
-  the flops alone span 83.5 ps). Route-13 hangs each latch one tree stage
-  earlier (on the partition alone its falling edge now comes 27 ps before
-  the latest flop's rising edge). A probe on route-13's first ECO round,
-  finished by hand in a scratch folder (not built by `make`), read 76.6 ps
-  at SS and 50.4 ps at FF flat; the row stays open until a built top
-  measures it.
+- The top's ECO routes each round at the first attempt. Its sessions take
+  the clock roots' non-default rule off (the router had read their wires
+  against the rails as spacing violations and stopped on pins without
+  access), route again every net whose pins the repair changed, and start the
+  incremental global routing before the repair.
+- The top's scan-enable slew, its read-tap hold in shift mode (`constrained`)
+  and its setup and hold in sign-off.
+- Flat `clk_core` skew (84.1 ps at SS), and flat hold inside the partitions
+  (the partition's constraints budget the top's lag between its
+  `clk_core` and `clk_core_test` pins).
+
+Open (each stands in `signoff/pending`):
+
+- The top's clock-pin slew (`electrical`, `clocks`): one `clk_core` leaf
+  buffer sits about 35 um from its 32 sinks, where the tree builder's H-tree
+  put it; 169.5 ps at SS and 167.4 ps at TT. The other clock pins over 60 ps
+  at TT (66 in all) are not yet read.
+- Flat setup at SS: -0.4 ps on one path from a partition's test clock
+  request to lane 0's read bypass register, which the top meets by 11.1 ps
+  on the partition's views; the difference is not yet traced.
 - The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows, tried again in route-13);
-  `scripts/ir_drop` stands in (0.812% and 1.034% at twice the workload's
+  `macro_mw` of 0.0 (`tool:` rows, tried again in route-15);
+  `scripts/ir_drop` stands in (0.814% and 0.840% at twice the workload's
   power, open). With them, `levels` at the top.
-- The top's `sdc` check on the read-tap budgets (`tool:` row).
-- Flat hold inside the partitions: the probe on route-13's first ECO round
-  read -0.8 ps at FF on the record FIFO's register-file address (the
-  partition alone: +4.0 ps in sign-off), besides the top's own -4.5 ps that
-  the ECO's second round was to repair. The partition closes hold with too
-  little margin for flat timing; not changed yet.
+- The top's `sdc` check on the channel clocks' port budgets (`tool:` row).
+- One build from one commit: `route-15`'s partition ECO ran with older ECO
+  scripts than its top's, so the next `make signoff` rebuilds the partition's
+  ECO and the whole top.
 
 ## Layout
 
