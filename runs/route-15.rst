@@ -188,7 +188,11 @@ applicable; the first run's ``lock`` passed):
   slew at SS and 167.4 ps at TT, against 160 ps and 60 ps. The tree builder's
   H-tree for the trunk's ``leaves1`` net put that leaf's buffer about 35 um
   from its sinks. The ECO repairs no clock net. ``clocks`` counts 66 pins over
-  60 ps at TT; the others are not yet read. ``route-12`` met both (clock-pin
+  60 ps at TT. A probe of the final database (OpenSTA at TT, outside the
+  command) put 66 on three leaves of the same H-tree (``clknet_3_7``,
+  ``3_4`` and ``3_6`` of ``clock_trunk_leaves1_net``: 32, 18 and 16 pins,
+  worst 167.4, 109.0 and 86.9 ps) and two at 64 and 65.5 ps on two leaves
+  of the analysis taps. ``route-12`` met both (clock-pin
   slew 56.3 ps at TT), and its 69 scan-enable misses are gone.
 - ``sdc`` and ``levels``: the ``tool:`` row on the channel clocks' port budgets
   (now naming the channel chains' scan ports as well), and the partition's

@@ -146,8 +146,9 @@ Open (each stands in `signoff/pending`):
 
 - The top's clock-pin slew (`electrical`, `clocks`): one `clk_core` leaf
   buffer sits about 35 um from its 32 sinks, where the tree builder's H-tree
-  put it; 169.5 ps at SS and 167.4 ps at TT. The other clock pins over 60 ps
-  at TT (66 in all) are not yet read.
+  put it; 169.5 ps at SS and 167.4 ps at TT. Two more leaves of the same
+  H-tree (the trunk's `leaves1` net, 110 sinks) read 109.0 and 86.9 ps at TT
+  against 60 ps (a probe).
 - Flat setup at SS: -0.4 ps on one path from a partition's test clock
   request to lane 0's read bypass register, which the top meets by 11.1 ps
   on the partition's views; the difference is not yet traced.
