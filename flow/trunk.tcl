@@ -338,10 +338,14 @@ proc reach_leaves {tree_nets} {
 
         # A leaf buffer of the other clocks moves to the centre of its sinks when the tree builder left it further
         # off: release 1.0 drove the APB read data registers from 45 um away, at 61.9 ps of clock slew at TT
-        # against 60 ps. On clk_core the move made the balanced tree's latest leaf 15 ps later (scratch run).
-        if {[lsearch -exact $other_nets $name] < 0} {
-            continue
-        }
+        # against 60 ps. On clk_core every such move made the balanced tree's latest leaf 15 ps later (scratch
+        # run), so a clk_core leaf moves only when a sink lies beyond the reach: in route-15 the H-tree of the
+        # trunk's leaves1 net left three leaf buffers in one column 33 to 47 um from the centres of their sinks
+        # (up to 167 ps of clock slew at TT after routing). With this rule three leaves moved, the worst register
+        # clock pin at TT fell from 113 to 67 ps on the clock tree's estimates, the latest register arrival stayed
+        # at 523.5 ps at SS, and global routing repaired to +22.7 ps and +7.9 ps (scratch run on route-15's
+        # placement; +25.4 ps and +9.5 ps without it).
+        set core_net [expr {[lsearch -exact $other_nets $name] < 0}]
         set offset [expr {round($cts_leaf_offset * 1000)}]
         foreach leaf $leaves {
             set sum_x 0
@@ -361,6 +365,18 @@ proc reach_leaves {tree_nets} {
             }
             set driver [[$leaf getFirstOutput] getInst]
             lassign [$driver getOrigin] driver_x driver_y
+            if {$core_net} {
+                set farthest 0
+                foreach iterm [$leaf getITerms] {
+                    if {![$iterm isOutputSignal]} {
+                        lassign [$iterm getAvgXY] found sink_x sink_y
+                        set farthest [expr {max($farthest, abs($sink_x - $driver_x) + abs($sink_y - $driver_y))}]
+                    }
+                }
+                if {$farthest <= $reach} {
+                    continue
+                }
+            }
             set x [expr {$sum_x / $count}]
             set y [expr {$sum_y / $count}]
             if {abs($driver_x - $x) + abs($driver_y - $y) > $offset} {

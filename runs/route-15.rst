@@ -231,14 +231,43 @@ flat ``clk_core`` skew by the lockup latches' earlier tree stage of
 on the partition's views meets with 11.1 ps to spare; the difference is not
 yet traced.
 
+After the build: the clock leaves (scratch)
+-------------------------------------------
+
+The leaf buffers of the trunk's ``leaves1`` net, read on the final database:
+
+::
+
+    clknet_3_4__leaf_clock_trunk_leaves1_net  sinks  19 driver (202.9, 118.0) centre (232.5, 107.5) offset 40.0 um farthest 55.6 um
+    clknet_3_6__leaf_clock_trunk_leaves1_net  sinks  19 driver (202.9, 115.3) centre (225.0, 104.8) offset 32.6 um farthest 54.2 um
+    clknet_3_7__leaf_clock_trunk_leaves1_net  sinks  32 driver (201.7, 113.7) centre (237.9, 102.9) offset 46.9 um farthest 65.5 um
+
+``flow/trunk.tcl`` moves sinks beyond the 40 um reach to a nearer leaf and
+centres only the other clocks' leaf buffers, since centring every
+``clk_core`` leaf had made its latest leaf 15 ps later. A ``clk_core`` leaf
+now moves to the centre of its sinks only when a sink lies beyond the reach.
+Judged on a scratch copy of this build's placement, outside make, 6 threads:
+
+=========================================  ===============  ===============
+Clock tree and global routing (top)        route-15         leaves centred
+=========================================  ===============  ===============
+leaf buffers moved to their sinks' centre  4                7
+worst register clock pin at TT, estimate   113.4 ps         67.1 ps
+pins over 60 ps at TT, estimate            65               2
+latest register arrival at SS              523.5 ps         523.5 ps
+hold buffers at the clock tree             2,623            2,599
+global routing, repaired                   +25.4, +9.5 ps   +22.7, +7.9 ps
+=========================================  ===============  ===============
+
+The change is committed after the build. It was not routed, so its slew,
+skew and flat figures after routing are not known.
+
 Next
 ----
 
 - Rebuild both levels from one commit (``make signoff`` at 12 threads: the
   partition from its ECO, the top from its floorplan).
-- The top's clock leaf slew: place a ``clk_core`` leaf buffer that the H-tree
-  left far from its sinks nearer to them, judged at the clock tree and global
-  routing for its skew (``flow/trunk.tcl`` moves only the other clocks'
-  leaves, since moving ``clk_core``'s made its latest leaf 15 ps later).
+- The top's clock leaf slew: route the leaf rule above and read the clock
+  table, ``clocks`` and ``electrical`` on it.
 - The flat setup miss of 0.4 ps: trace the 11.5 ps between flat timing and
   the top's timing on the views.

@@ -148,7 +148,9 @@ Open (each stands in `signoff/pending`):
   buffer sits about 35 um from its 32 sinks, where the tree builder's H-tree
   put it; 169.5 ps at SS and 167.4 ps at TT. Two more leaves of the same
   H-tree (the trunk's `leaves1` net, 110 sinks) read 109.0 and 86.9 ps at TT
-  against 60 ps (a probe).
+  against 60 ps (a probe). `flow/trunk.tcl` now centres such leaves; judged
+  at the clock tree and global routing after the build (worst clock pin at TT
+  113 to 67 ps on estimates), not routed.
 - Flat setup at SS: -0.4 ps on one path from a partition's test clock
   request to lane 0's read bypass register, which the top meets by 11.1 ps
   on the partition's views; the difference is not yet traced.
