@@ -214,6 +214,46 @@ again with the real figures. The budget is judged on ``route-13``'s placed
 partition in a scratch run, outside make (``runs/route-14.rst``); no build
 has used it yet.
 
+Clock pin slew
+--------------
+
+The partition's timing views are written at the slew that the top delivers at
+each clock pin (``flow/ppr_channel.cfg.tcl``, VIEWS): ``clk_core`` and
+``clk_core_test`` come from BUFx2 balance buffers, ``clk_ch`` straight from the
+channel clock mux. The figures are the worst of the four copies in
+``route-15``'s routed top, read with OpenSTA on the final database and rounded
+up to whole picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` rise / fall
+     - ``clk_core_test`` rise / fall
+     - ``clk_ch`` rise / fall
+   * - SS
+     - 47 / 36 ps
+     - 44 / 34 ps
+     - 60 / 48 ps
+   * - TT
+     - 31 / 26 ps
+     - 29 / 24 ps
+     - 41 / 35 ps
+   * - FF
+     - 23 / 20 ps
+     - 22 / 19 ps
+     - 31 / 28 ps
+
+``route-15`` wrote the views at an ideal 0 ps. The first clock buffer behind
+each pin then ran about 13 ps fast at SS: the view gave ``u_channel0``'s clock
+to ``rec_valid`` 425.5 ps where flat timing read 439.0 ps, and the one flat
+setup miss (-0.4 ps, ``test_clock_request_reg`` to
+``u_lane0.read_bypass_reg``) read +11.1 ps at the top. Written again at 46 ps
+from ``route-15``'s own partition, the same arc reads 438 ps. A later slew
+moves every clock tree path and clock-to-output arc of the view later, and the
+setup and hold constraints of its inputs with it; flat timing reads the real
+slews and checks the figures again.
+
 Shift mode
 ----------
 

@@ -68,3 +68,14 @@ set eco_setup_margin 5                           ;# ps, on the routed and extrac
 set eco_hold_margin 6                            ;# ps
 set eco_neighbour_halo 1.0                       ;# um around a new cell whose nets are routed again
 set eco_access_retries 2                         ;# routings again around a pin without access (DRT-1231)
+
+# VIEWS
+# The slew that the top delivers at each clock pin, rise and fall in ps, per corner: route-15's routed top, the worst
+# of the four copies rounded up (clk_core and clk_core_test from BUFx2 balance buffers, clk_ch from the channel clock
+# mux). Written at an ideal 0 ps, the views had every arc behind a clock pin early: route-15's clock to rec_valid read
+# 13.5 ps less at SS than flat timing, which took a flat setup path to -0.4 ps while the top read +11.1 ps.
+set view_clock_transition {
+    ss {clk_core {47 36} clk_core_test {44 34} clk_ch {60 48}}
+    tt {clk_core {31 26} clk_core_test {29 24} clk_ch {41 35}}
+    ff {clk_core {23 20} clk_core_test {22 19} clk_ch {31 28}}
+}

@@ -33,6 +33,13 @@ if {$source_stage eq "finish"} {
     estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+# The top's clock slew at the pins (flow/ppr_channel.cfg.tcl, VIEWS), so that the clock tree path and every arc behind
+# a clock pin carry it.
+foreach {port transition} [dict get $view_clock_transition $corner] {
+    lassign $transition rise fall
+    set_input_transition -rise $rise [get_ports $port]
+    set_input_transition -fall $fall [get_ports $port]
+}
 
 # VIEWS
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module \
