@@ -388,4 +388,72 @@ proc reach_leaves {tree_nets} {
     }
     puts "Leaf reach: $moved sinks moved to a nearer leaf of their tree net, $left still over $cts_leaf_reach um,\
         $centred leaf buffers moved to the centre of their sinks"
+
+    # A macro clock pin, and the register pins that are still beyond the reach, leave their leaf for a copy of its
+    # buffer, driven from the same net and placed at their centre. A fakeram7_64x256 clock pin takes 25 fF, as much
+    # as its leaf's 25 registers and their wire together: in route-15 the four fail-row SRAMs' pins read 64 to 65.5 ps
+    # of clock slew at TT, against 60 ps, at 25 to 29 um from their leaf buffer. Two register-file synchronizer flops
+    # were 55 and 78 um from theirs with no nearer leaf of their tree net to take them (61.4 ps at TT on the clock
+    # tree's estimates).
+    set split 0
+    foreach name $tree_nets {
+        foreach leaf [tree_leaves [$block findNet $name]] {
+            set registers 0
+            set macro_pins {}
+            set far {}
+            foreach iterm [$leaf getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[$iterm isOutputSignal] || [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+                    continue
+                }
+                if {[$master isBlock]} {
+                    lappend macro_pins $iterm
+                } elseif {[sink_distance $iterm $leaf] > $reach} {
+                    lappend far $iterm
+                } else {
+                    incr registers
+                }
+            }
+            if {!$registers} {
+                continue
+            }
+            foreach iterm $macro_pins {
+                split_leaf $leaf [list $iterm]
+                incr split
+            }
+            if {[llength $far]} {
+                split_leaf $leaf $far
+                incr split
+            }
+        }
+    }
+    puts "Leaf splits: $split leaf buffers added for macro clock pins and sinks beyond $cts_leaf_reach um"
+}
+
+proc split_leaf {leaf iterms} {
+    set block [ord::get_db_block]
+    set driver [[$leaf getFirstOutput] getInst]
+    set serial 0
+    while {[$block findInst "clock_leaf_split_$serial"] ne "NULL"} {
+        incr serial
+    }
+    set name "clock_leaf_split_$serial"
+    set cell [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect [[$driver findITerm A] getNet]
+    [$cell findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $cell setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $cell setPlacementStatus PLACED
+    puts "Leaf split: $name takes [llength $iterms] sinks of [$leaf getName]:\
+        [join [lmap iterm $iterms {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]"
 }
