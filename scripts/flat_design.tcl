@@ -110,10 +110,74 @@ proc flat_leaf_pin {pin} {
     }
     error "no cell input behind [get_full_name $pin]"
 }
+
+# The top's port budgets count from the mean clock arrival at the top's own registers: its sign-off times the
+# partitions by their views, as macros, which at_mean_arrival (the sign-off's sdc.tcl) leaves out with the SRAMs.
+# Flat, the copies' registers and the macros' clock pins count too, and at SS they lift the mean: route-16's flat
+# reference for clk_core was u_channel2/last_column[0]_reg, 504.6 ps late, where the top's sign-off counts from
+# u_lane3.read_mask[25]_reg. A reference that at_mean_arrival chose here is therefore replaced by the register that
+# it would choose among the top's own registers, ranked as it ranks them; the choice is printed with its clock.
+proc flat_top_reference {clock} {
+    global levels macros
+    if {[info exists ::flat_top_reference($clock)]} {
+        return $::flat_top_reference($clock)
+    }
+    set copies [lmap cell [get_cells * -filter "ref_name == [lindex $levels 0]"] {get_full_name $cell}]
+    if {![llength $copies]} {
+        error "no copy of [lindex $levels 0] in the flat design"
+    }
+    set all [::clock_arrival::latencies $macros]
+    if {![dict exists $all $clock]} {
+        error "no register of $clock for the top's port budgets"
+    }
+    set pins {}
+    set times {}
+    dict for {pin corners} [dict get $all $clock] {
+        if {[lindex [split [sta::get_full_name $pin] /] 0] in $copies} {
+            continue
+        }
+        dict set pins $pin $corners
+        dict for {corner time} $corners {
+            dict lappend times $corner $time
+        }
+    }
+    set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} {
+            continue
+        }
+        set off 0
+        dict for {corner time} [dict get $rising $clock] {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "no upright register of $clock for the top's port budgets"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts "NOTE port budgets of $clock count from $label, the top's own registers' mean\
+        ([dict size $pins] registers, [join [lmap {corner mean} $means {format "%s %.1f ps" $corner [sta::time_sta_ui $mean]}] {, }])"
+    set ::flat_top_reference($clock) $pin
+    return $pin
+}
+
 proc flat_reference_pin {arguments} {
+    global levels
     set index [lsearch -exact $arguments -reference_pin]
-    if {$index >= 0 && [get_property [lindex $arguments $index+1] is_hierarchical]} {
-        lset arguments $index+1 [flat_leaf_pin [lindex $arguments $index+1]]
+    if {$index < 0} {
+        return $arguments
+    }
+    set pin [lindex $arguments $index+1]
+    if {[get_property $pin is_hierarchical]} {
+        lset arguments $index+1 [flat_leaf_pin $pin]
+    } elseif {[llength $levels] > 1} {
+        set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
+        if {[info exists ::clock_arrival::chosen($clock,[get_full_name $pin])]} {
+            lset arguments $index+1 [flat_top_reference $clock]
+        }
     }
     return $arguments
 }
