@@ -313,6 +313,26 @@ standard-cell area of the level without taps.
      - 0 (router)
      - 39,100 (flow)
      - 5,102.3
+   * - ``route-16``
+     - ``ppr_channel``
+     - ECO with the current scripts (53 cells, routed at the first attempt); views written at the top's clock slew; sign-off OPEN, 27 passed, only the ``tool:`` rows open
+     - +35.4 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,711 (flow)
+     - 3,738.9
+   * - ``route-16``
+     - ``dampier_ppr``
+     - rebuilt from the floorplan on the new views, from the clock tree with leaf-buffer copies for macro pins and far sinks; ECO one round (40 cells); sign-off 25 passed, ``clocks`` and ``electrical`` pass, ``sdc`` and ``levels`` open on ``tool:`` rows
+     - +1.7 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 0
+     - 0 (router)
+     - 38,920 (flow)
+     - 5,090.1
 
 Records:
 
@@ -362,6 +382,10 @@ Records:
   and unrouted nets to the repair's rewiring; the top's first sign-off since
   ``route-12`` (setup, hold, routing, DRC, LVS, power and IR pass), the flat
   clock table met and one flat setup miss of 0.4 ps.
+- ``route-16.rst``: the partition's views written at the top's clock slew
+  (the cause of ``route-15``'s flat miss), leaf-buffer copies for macro clock
+  pins and far sinks (the top's clock-pin slew closed), the flat check's port
+  reference, and the top's sign-off with only ``tool:`` rows open.
 - ``route-13.rst``: both levels rebuilt with the slew, ECO, shift and lockup
   changes; the partition signed off (only the ``tool:`` rows open); the top's
   ECO stopped twice on pins without access and then in its second round's

@@ -14,76 +14,79 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after routing](runs/dampier_ppr_layout.png)
 
-The top of `route-15` (ECO scripts of commit 152d3b8) after routing, fill
-left out: cells shaded by module, the four partitions along the south edge,
-the fail-row SRAMs upright in the north band, the `clk_core` trunk (red) and
-the clock gates (yellow). The partition's picture,
-`runs/ppr_channel_layout.png`, is `route-15`'s too.
+The top of `route-16` (commit c055d7c) after routing, fill left out: cells
+shaded by module, the four partitions along the south edge, the fail-row
+SRAMs upright in the north band, the `clk_core` trunk (red) and the clock
+gates (yellow). The partition's picture, `runs/ppr_channel_layout.png`, is
+`route-16`'s too.
 
-**The design is not signed off.** Neither level has a SIGNOFF PASS. The
-latest build, `route-15` (`runs/route-15.rst`), rebuilt both levels from
-commit 07f819d with the partition's clock pin budget, and went on through
-three ECO fixes committed during the build (839c98b, 81d5750, 152d3b8). The
-partition's ECO ran with the scripts of 839c98b and the top's with those of
-152d3b8, so no single commit reproduces it: `make` on the current commit runs
-the partition's ECO again and then rebuilds the top from its floorplan.
+**The design is not signed off.** Neither level has a SIGNOFF PASS, and
+neither can have one while the command refuses the partition's locked
+`macro_mw` of 0.0 (`tool:` rows). The latest build, `route-16`
+(`runs/route-16.rst`), is one `make signoff NUM_THREADS=12`: the partition
+from commit c58b171, the top from commit c055d7c (its clock tree onwards), and
+the flat timing check of commit a30ce2f run again on the same databases.
 
 - The partition (SIGNOFF OPEN) passes every check that the command can run,
-  27 of them (setup +34.8 ps, hold +5.0 ps), and leaves only power and IR
+  27 of them (setup +35.4 ps, hold +6.0 ps), and leaves only power and IR
   open: the command refuses the locked `macro_mw` of 0.0 (`tool:` rows,
   tried again).
-- The top (SIGNOFF FAIL, 23 passed) meets setup (+11.1 ps) and hold
-  (+1.6 ps) at every corner in both modes, and passes routing, DRC, LVS,
-  power (29.8 mW) and IR (0.49%). It fails `clocks` and stays open on
-  `electrical` on one `clk_core` leaf whose buffer sits about 35 um from its
-  32 sinks (169.5 ps of slew at SS, 167.4 ps at TT). Its other misses are a
-  stale pending row (removed since), the record check (run before the record
-  run), the `tool:` row on the channel clocks' port budgets and `levels`.
-- The ECO now routes each round at the first attempt: the router's stops on
-  pins without access (`DRT-1231`) came from the clock roots' non-default
-  rule, which a fresh session read as 57 spacing violations against the
-  rails.
-- Own checks: the flat clock table is met (`clk_core` skew 84.1 ps at SS);
-  flat timing misses setup by 0.4 ps on one path at SS and meets hold; the
-  IR stand-in misses (0.814% and 0.840% at twice the workload's power); the
-  rest pass.
+- The top passes 25 checks in its full run, among them slack (setup
+  +1.7 ps, hold +3.7 ps at every corner in both modes), clocks (clock-pin
+  slew 45.2 ps at TT; `route-15`: 167.4 ps), electrical, routing, DRC, LVS,
+  power (29.8 mW) and IR (0.52%). What stays open is the `tool:` row on the
+  channel clocks' port budgets (`sdc`) and `levels`, which follows the
+  partition. The full run also failed `clocks` and `electrical` on their
+  stale pending rows and `record` on an old row; with those renewed the
+  checks that read them ran again on the same build (see the run record).
+- The partition's timing views are written at the clock slew that the top
+  delivers at each clock pin; at 0 ps they had every clock-to-output arc
+  about 13 ps early at SS, which was `route-15`'s flat setup miss.
+- Every macro clock pin, and register pins beyond the leaf reach, get a copy
+  of their leaf buffer: the fail-row SRAMs' 25 fF clock pins had read 64 to
+  65.5 ps of slew at TT.
+- Own checks: flat timing passes (setup +1.7 ps at SS, hold +5.5 ps at FF),
+  the flat clock table is met (`clk_core` skew 78.6 ps at SS), and the rest
+  pass, except the IR stand-in (0.814% and 0.840% at twice the workload's
+  power, a listed miss).
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
-another run. Route-15's figures are from the build described above (the
-partition's ECO scripts of 839c98b, the top's of 152d3b8), sign-off without
-the release bars and own checks on the same databases. Route-12's are from
-flow commit 92220ee.
+another run. Route-16's figures are from the build described above (the
+partition from commit c58b171, the top from c055d7c, flat timing from
+a30ce2f), sign-off without the release bars and own checks on the same
+databases. Route-15's come from a build of commits 839c98b and 152d3b8, and
+route-12's from flow commit 92220ee.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +34.8 ps (sign-off, both modes, all corners) | route-15 |
-| Hold at SS, TT and FF, partition | met | +5.0 ps (sign-off) | route-15 |
-| Setup, top | met | +11.1 ps (sign-off, both modes, all corners; release 1.0: -153.2 ps) | route-15 |
-| Hold, top | met | +1.6 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-15 |
-| Setup and hold, flat across both levels | met | func: setup -0.4 ps at SS on one path (open), +214.1 ps at FF, hold +10.9 ps at SS and +5.0 ps at FF; shift: setup +573.8 ps, hold +26.6 ps at SS and +6.6 ps at FF | route-15, `scripts/flat_timing` |
-| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 513.3 ps at SS, 314.5 ps at FF | route-15, `scripts/clock_table` |
-| `clk_core` skew, flat | 100 ps or less | 84.1 ps at SS (429.2 to 513.3 ps; route-12: 106.3 ps), 57.3 ps at FF | route-15, `scripts/clock_table` |
-| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 265.8 to 296.0 ps, skew 28.8 ps at SS; 19.3 ps at FF | route-15, `scripts/clock_table` |
-| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-15, `scripts/clock_table` |
-| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | port registers met; clock-pin slew 167.4 ps at TT on one `clk_core` leaf, 66 pins over 60 ps (open; route-12: 56.3 ps) | route-15 |
-| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | 18 clock pins of one `clk_core` leaf over at SS, worst 169.5 ps (open; route-12's 69 scan-enable pins are gone); capacitance and fanout met | route-15 |
-| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-15, `scripts/gated_share` |
-| SLVT share of cells | 25% or less | 0% | route-15, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-15 (floorplan unchanged since route-11), `scripts/utilization` |
-| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-15, `scripts/utilization` |
+| Setup at SS, 5% OCV, partition | met | +35.4 ps (sign-off, both modes, all corners) | route-16 |
+| Hold at SS, TT and FF, partition | met | +6.0 ps (sign-off) | route-16 |
+| Setup, top | met | +1.7 ps (sign-off, both modes, all corners; route-15: +11.1 ps on views that ran 13 ps fast; release 1.0: -153.2 ps) | route-16 |
+| Hold, top | met | +3.7 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-16 |
+| Setup and hold, flat across both levels | met | func: setup +1.7 ps at SS and +217.3 ps at FF, hold +14.6 ps at SS and +6.1 ps at FF; shift: setup +550.2 ps, hold +26.5 ps at SS and +5.5 ps at FF (route-15: setup -0.4 ps) | route-16, `scripts/flat_timing` of a30ce2f |
+| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 512.9 ps at SS, 306.2 ps at FF | route-16, `scripts/clock_table` |
+| `clk_core` skew, flat | 100 ps or less | 78.6 ps at SS (434.3 to 512.9 ps; route-15: 84.1 ps), 41.5 ps at FF | route-16, `scripts/clock_table` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 266.9 to 297.8 ps, skew 29.3 ps at SS; 19.6 ps at FF | route-16, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-16, `scripts/clock_table` |
+| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | met; clock-pin slew 45.2 ps at TT (route-15: 167.4 ps on one `clk_core` leaf) | route-16 |
+| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | met (route-15: 18 clock pins of one `clk_core` leaf, worst 169.5 ps) | route-16 |
+| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-16, `scripts/gated_share` |
+| SLVT share of cells | 25% or less | 0% | route-16, `scripts/slvt_share` |
+| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-16 (floorplan unchanged since route-11), `scripts/utilization` |
+| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-16, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.814% and 0.840% (route-15) at an activity that draws twice the workload's power (open); top: 0.49% in sign-off (route-15; route-12: 0.48% on VDD and 0.50% on VSS), where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-15 (release 1.0 for the IR-only run) |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.814% and 0.840% (route-16, as in route-15) at an activity that draws twice the workload's power (open); top: 0.52% in sign-off (route-16; route-15: 0.49%), where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-16 (release 1.0 for the IR-only run) |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
-| Cells per partition (routed) | about 22,000 | 24,711 (21,791 after synthesis) | route-15 |
-| Top's own cells (routed) | about 16,000 | 39,100 (27,108 after synthesis) | route-15 |
+| Cells per partition (routed) | about 22,000 | 24,711 (21,791 after synthesis) | route-16 |
+| Top's own cells (routed) | about 16,000 | 38,920 (27,108 after synthesis) | route-16 |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
 | Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-15, `scripts/scan_shift` |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-16, `scripts/scan_shift` |
 
 ## Closed and open
 
@@ -142,26 +145,34 @@ Closed in route-15:
   (the partition's constraints budget the top's lag between its
   `clk_core` and `clk_core_test` pins).
 
+Closed in route-16:
+
+- The top's clock-pin slew (`clocks`, `electrical`): a `clk_core` leaf
+  buffer moves to the centre of its sinks when one lies beyond the 40 um
+  reach, and every macro clock pin and each far group of register pins get a
+  copy of their leaf buffer (45.2 ps at TT in sign-off; `route-15`:
+  167.4 ps).
+- Flat setup and hold in both modes at SS and FF. The partition's views are
+  written at the clock slew that the top delivers (the cause of
+  `route-15`'s -0.4 ps), and the flat check's port budgets count from the
+  top's own registers, as the top's sign-off counts them (the flat reference
+  had been a partition register at 504.6 ps at SS, which failed a host input
+  by 9.9 ps that the sign-off meets by 1.7 ps).
+- One build from one commit: the partition and the top of `route-16` come
+  from one `make signoff` whose stages no later commit changes.
+
 Open (each stands in `signoff/pending`):
 
-- The top's clock-pin slew (`electrical`, `clocks`): one `clk_core` leaf
-  buffer sits about 35 um from its 32 sinks, where the tree builder's H-tree
-  put it; 169.5 ps at SS and 167.4 ps at TT. Two more leaves of the same
-  H-tree (the trunk's `leaves1` net, 110 sinks) read 109.0 and 86.9 ps at TT
-  against 60 ps (a probe). `flow/trunk.tcl` now centres such leaves; judged
-  at the clock tree and global routing after the build (worst clock pin at TT
-  113 to 67 ps on estimates), not routed.
-- Flat setup at SS: -0.4 ps on one path from a partition's test clock
-  request to lane 0's read bypass register, which the top meets by 11.1 ps
-  on the partition's views; the difference is not yet traced.
 - The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows, tried again in route-15);
+  `macro_mw` of 0.0 (`tool:` rows, tried again in route-16);
   `scripts/ir_drop` stands in (0.814% and 0.840% at twice the workload's
-  power, open). With them, `levels` at the top.
+  power, a listed miss). With them, `levels` at the top.
 - The top's `sdc` check on the channel clocks' port budgets (`tool:` row).
-- One build from one commit: `route-15`'s partition ECO ran with older ECO
-  scripts than its top's, so the next `make signoff` rebuilds the partition's
-  ECO and the whole top.
+
+Weaknesses found and left (not in `signoff/pending`, since no check fails on
+them): the host inputs carry about 60 ps more hold delay than routed hold
+needs (one keeps +1.7 ps of setup), and the flat check's shift-mode port
+reference is not the sign-off's (`runs/route-16.rst`).
 
 ## Layout
 
