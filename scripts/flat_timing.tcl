@@ -1,5 +1,19 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# CLOCK COVERAGE
+# A register clock pin that no rising clock edge reaches has no setup or hold check on it (every register here takes
+# the rising edge, and a lockup latch sees both), so it is counted, and the script that runs this session fails on
+# any. (The standalone sta disables the clock gates' rising CLK to GCLK arc with SE held at 1, which in shift mode
+# left the gated registers of route-16 with falling edges only.)
+set unclocked {}
+set register_pins [all_registers -clock_pins]
+foreach pin $register_pins {
+    if {[get_property $pin arrival_max_rise] eq "-INF"} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+puts [format "CLOCKED %d %d %s" [llength $unclocked] [llength $register_pins] [lindex [lsort $unclocked] 0]]
+
 # SLACK
 foreach {check side} {setup max hold min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]

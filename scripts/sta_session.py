@@ -10,7 +10,7 @@ ROOT = os.path.dirname(SCRIPTS)
 TOP = "dampier_ppr"
 PARTITION = "ppr_channel"
 COPIES = ["u_channel%d" % index for index in range(4)]
-FIELDS = {"ANNOTATION": [3], "SLACK": [4], "PATH": [6], "CLOCK": [2, 5], "GATE": [5], "LEAVES": [6], "PROBLEM": None, "NOTE": None,
+FIELDS = {"ANNOTATION": [3], "SLACK": [4], "PATH": [6], "CLOCK": [2, 5], "GATE": [5], "LEAVES": [6], "CLOCKED": [2, 3], "PROBLEM": None, "NOTE": None,
           "DONE": [0]}
 TAGGED = re.compile(r"^(%s)\b(.*)$" % "|".join(FIELDS))
 GATES = {
