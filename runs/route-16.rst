@@ -229,9 +229,10 @@ scan shift              PASS, both levels (the top's ten chains, 22,863 flops
 clock table             PASS, 30 rows; ``clk_core`` 434.3 to 512.9 ps at SS,
                         skew 78.6 ps (``route-15``: 84.1 ps), 41.5 ps at FF
                         (57.3 ps); ``clk_ch`` 29.3 ps at most
-flat timing             PASS after ``a30ce2f``: func setup at SS +1.7 ps,
-                        hold +6.1 ps (func, FF) and +5.5 ps (shift, FF); the
-                        first run, before it, read -9.9 ps (below)
+flat timing             FAIL: func mode met (setup +1.7 ps at SS after
+                        ``a30ce2f``, hold +6.1 ps at FF; before it -9.9 ps,
+                        below); shift mode leaves 18,358 of 22,900 register
+                        clock pins without a rising clock edge (last section)
 gated share             PASS, 69.2%
 SLVT share              PASS, 0%
 utilization             PASS, 54.5% and 49.5%
@@ -274,11 +275,67 @@ while its hold slack is +71 ps in func mode and +55 ps in shift mode at FF in
 the sign-off. That delay is what leaves its setup at +1.7 ps; it is not
 removed here.
 
+Shift mode: the gated registers have no clock edge
+--------------------------------------------------
+
+The shift-mode reference above led to a probe of the registers' clock
+arrivals in shift mode. In the flat session, the gated lane register
+``u_lane3.ram_write_data[122]_reg`` had no rising arrival and
+``report_checks -path_delay min -to`` its ``SI`` found no path;
+``report_disabled_edges`` lists the clock gates' arcs:
+
+::
+
+    u_top_clocks.gate_analysis.u_icg CLK GCLK constant SE=1
+    u_top_clocks.gate_analysis.u_icg CLK GCLK when: !ENA*!SE constant SE=1
+    u_channel0/u_channel_tap.u_root_gate.u_icg CLK GCLK constant SE=1
+
+The shift SDCs hold ``scan_en`` at 1 by case analysis, so that every flop
+takes its scan input and every gate opens through its test pin (``SE``).
+OpenSTA then disables the gate's ``CLK`` to ``GCLK`` arc, and only the
+falling edge passes. Counted on the same databases (``arrival_max_rise`` of
+every register clock pin, outside make):
+
+=================================================  ===================
+Session, shift mode, SS                            no rising edge
+=================================================  ===================
+flat, ``sta`` (the flat check's tool)              18,358 of 22,900
+flat, ``openroad`` with ``link_design -hier``      18,358 of 22,900
+top on the views, ``openroad`` (the flow's STA)    3,934 of 5,380
+partition, ``openroad`` (the flow's STA)           2,669 of 4,383
+=================================================  ===================
+
+In func mode every register clock pin has its rising edge. So in shift mode
+the top's shift-mode hold repair at global routing (``flow/shift_hold.tcl``)
+and the flat check have timed only the ungated registers, and the ECO repairs
+func mode only: the chains' shift hold through the gated registers was not
+checked by our own STA. ``scripts/scan_shift`` simulates the chains with the
+kit's zero-delay models (each flop output one step late), so it checks their
+order and connections, not hold. The sign-off's
+``slack`` passes shift mode at both levels and lists, for example, hold of
+``u_lane3.ram_write_data[122]_reg/SI`` at +28.0 ps at FF; how its sessions
+reach that register was not examined (the command is the sign-off, and is
+not audited here).
+
+The flat check now counts the register clock pins that no rising edge
+reaches and fails on any (``4f51697``; a bad input with a
+stopped clock fails it, ``tests/cases/flat_timing_unclocked``). On this build
+it fails in shift mode at SS and FF. Its slack figures in shift mode cover
+the 4,542 registers that have a rising edge.
+
 Next
 ----
 
+- Shift mode: constrain the gates' test pins so that the clock passes them
+  in shift mode (for example case analysis on the flops' ``SE`` pins and not
+  on the gates', or a clock defined at each gate's output), then rebuild
+  from global routing at the top and from the clock tree at the partition,
+  where the shift-mode hold repairs read the SDC.
+
 - The host inputs' hold cells: find why the repairs at the clock tree and at
   global routing put 60 ps more on them than routed hold needs.
-- The shift-mode port reference of the flat check.
+- The shift-mode port reference of the flat check, after the clock fix
+  above (the 1,356 registers that the helper found are the ungated ones that
+  ``scan_clk`` reaches).
 - The partition's power and IR: ``tool:`` rows; the stand-in stays a listed
   miss.

@@ -25,7 +25,8 @@ neither can have one while the command refuses the partition's locked
 `macro_mw` of 0.0 (`tool:` rows). The latest build, `route-16`
 (`runs/route-16.rst`), is one `make signoff NUM_THREADS=12`: the partition
 from commit c58b171, the top from commit c055d7c (its clock tree onwards), and
-the flat timing check of commit a30ce2f run again on the same databases.
+the flat timing check of commits a30ce2f and 4f51697 run again on the same
+databases.
 
 - The partition (SIGNOFF OPEN) passes every check that the command can run,
   27 of them (setup +35.4 ps, hold +6.0 ps), and leaves only power and IR
@@ -45,10 +46,14 @@ the flat timing check of commit a30ce2f run again on the same databases.
 - Every macro clock pin, and register pins beyond the leaf reach, get a copy
   of their leaf buffer: the fail-row SRAMs' 25 fF clock pins had read 64 to
   65.5 ps of slew at TT.
-- Own checks: flat timing passes (setup +1.7 ps at SS, hold +5.5 ps at FF),
-  the flat clock table is met (`clk_core` skew 78.6 ps at SS), and the rest
-  pass, except the IR stand-in (0.814% and 0.840% at twice the workload's
-  power, a listed miss).
+- Own checks: flat timing meets func mode (setup +1.7 ps at SS, hold
+  +6.1 ps at FF) and fails shift mode, where 18,358 of 22,900 register clock
+  pins get no rising clock edge: the shift SDCs hold `scan_en` at 1, and
+  OpenSTA then disables the clock gates' `CLK` to `GCLK` arc, so shift hold
+  through the gated registers goes unchecked in our own STA (the flow's too).
+  The flat clock table is met (`clk_core` skew 78.6 ps at SS). The IR
+  stand-in misses (0.814% and 0.840% at twice the workload's power, a listed
+  miss). The rest pass.
 
 ## Targets
 
@@ -66,7 +71,7 @@ route-12's from flow commit 92220ee.
 | Hold at SS, TT and FF, partition | met | +6.0 ps (sign-off) | route-16 |
 | Setup, top | met | +1.7 ps (sign-off, both modes, all corners; route-15: +11.1 ps on views that ran 13 ps fast; release 1.0: -153.2 ps) | route-16 |
 | Hold, top | met | +3.7 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-16 |
-| Setup and hold, flat across both levels | met | func: setup +1.7 ps at SS and +217.3 ps at FF, hold +14.6 ps at SS and +6.1 ps at FF; shift: setup +550.2 ps, hold +26.5 ps at SS and +5.5 ps at FF (route-15: setup -0.4 ps) | route-16, `scripts/flat_timing` of a30ce2f |
+| Setup and hold, flat across both levels | met | func: setup +1.7 ps at SS and +217.3 ps at FF, hold +14.6 ps at SS and +6.1 ps at FF (route-15: setup -0.4 ps); shift: open, 18,358 of 22,900 register clock pins without a rising clock edge (the gated ones); the 4,542 others read setup +550.2 ps, hold +26.5 ps at SS and +5.5 ps at FF | route-16, `scripts/flat_timing` of 4f51697 |
 | `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 512.9 ps at SS, 306.2 ps at FF | route-16, `scripts/clock_table` |
 | `clk_core` skew, flat | 100 ps or less | 78.6 ps at SS (434.3 to 512.9 ps; route-15: 84.1 ps), 41.5 ps at FF | route-16, `scripts/clock_table` |
 | `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 266.9 to 297.8 ps, skew 29.3 ps at SS; 19.6 ps at FF | route-16, `scripts/clock_table` |
@@ -152,7 +157,7 @@ Closed in route-16:
   reach, and every macro clock pin and each far group of register pins get a
   copy of their leaf buffer (45.2 ps at TT in sign-off; `route-15`:
   167.4 ps).
-- Flat setup and hold in both modes at SS and FF. The partition's views are
+- Flat setup and hold in func mode at SS and FF. The partition's views are
   written at the clock slew that the top delivers (the cause of
   `route-15`'s -0.4 ps), and the flat check's port budgets count from the
   top's own registers, as the top's sign-off counts them (the flat reference
@@ -168,6 +173,12 @@ Open (each stands in `signoff/pending`):
   `scripts/ir_drop` stands in (0.814% and 0.840% at twice the workload's
   power, a listed miss). With them, `levels` at the top.
 - The top's `sdc` check on the channel clocks' port budgets (`tool:` row).
+- Shift mode in our own STA: the `scan_en` case analysis leaves the gated
+  registers without a rising clock edge (18,358 of 22,900 flat; 3,934 of
+  5,380 at the top and 2,669 of 4,383 in the partition in the flow's STA),
+  so the top's shift-mode hold repair and the flat check time only the
+  ungated ones. Flat timing fails on it since 4f51697; the constraints'
+  fix and a rebuild are next (`runs/route-16.rst`).
 
 Weaknesses found and left (not in `signoff/pending`, since no check fails on
 them): the host inputs carry about 60 ps more hold delay than routed hold
