@@ -326,11 +326,16 @@ the 4,542 registers that have a rising edge.
 Next
 ----
 
-- Shift mode: constrain the gates' test pins so that the clock passes them
-  in shift mode (for example case analysis on the flops' ``SE`` pins and not
-  on the gates', or a clock defined at each gate's output), then rebuild
-  from global routing at the top and from the clock tree at the partition,
-  where the shift-mode hold repairs read the SDC.
+- Shift mode: let the clock pass the gates. At the top the gates' ``SE``
+  is ``test_mode`` itself, the net that also selects the clock muxes
+  (``net21597`` drives ``u_top_clocks.u_mux_core``'s select and every gate's
+  ``SE``), so case analysis on the flops' ``SE`` pins alone changed nothing
+  (a probe on this build's final database: still 3,934 of 5,380). Case
+  analysis on the muxes' select pins instead of the ``test_mode`` port would
+  leave the gates' ``SE`` unknown, as in func mode; or a clock defined at
+  each gate's output. Then rebuild the top from global routing, where its
+  shift-mode hold repair reads the SDC, and read the partition's shift mode
+  again.
 
 - The host inputs' hold cells: find why the repairs at the clock tree and at
   global routing put 60 ps more on them than routed hold needs.
