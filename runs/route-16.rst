@@ -331,11 +331,18 @@ Next
   (``net21597`` drives ``u_top_clocks.u_mux_core``'s select and every gate's
   ``SE``), so case analysis on the flops' ``SE`` pins alone changed nothing
   (a probe on this build's final database: still 3,934 of 5,380). Case
-  analysis on the muxes' select pins instead of the ``test_mode`` port would
-  leave the gates' ``SE`` unknown, as in func mode; or a clock defined at
-  each gate's output. Then rebuild the top from global routing, where its
-  shift-mode hold repair reads the SDC, and read the partition's shift mode
-  again.
+  analysis on the six clock muxes' select pins (``B2`` and the select
+  inverter's input) instead of the ``test_mode`` port leaves the gates'
+  ``SE`` unknown, as in func mode. A probe of that SDC on this build's final
+  database (the flow's STA, outside make): every one of the 5,380 register
+  clock pins has its rising edge; shift-mode setup is met at SS and FF, and
+  hold at FF reads -1.4 ps and -0.4 ps on two host inputs
+  (``host_row[57]_reg/D``, ``host_row[58]_reg/D``), where the same session
+  with the committed SDC reads +7.6 ps. The mean arrival that the shift
+  budgets count from now includes the gated registers. Then rebuild the top
+  from global routing, where its shift-mode hold repair reads the SDC, and
+  read the partition's shift mode the same way (its gate's ``SE`` is its
+  ``test_mode`` pin too).
 
 - The host inputs' hold cells: find why the repairs at the clock tree and at
   global routing put 60 ps more on them than routed hold needs.
