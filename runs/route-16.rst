@@ -342,7 +342,13 @@ Next
   budgets count from now includes the gated registers. Then rebuild the top
   from global routing, where its shift-mode hold repair reads the SDC, and
   read the partition's shift mode the same way (its gate's ``SE`` is its
-  ``test_mode`` pin too).
+  ``test_mode`` pin too). Two probes on the partition's final database (the
+  flow's STA, outside make): holding the gate's ``ENA`` at 1 as well leaves
+  the arc disabled (``CLK GCLK constant ENA=1 SE=1``, still 2,669 of 4,383
+  without a rising edge), and dropping the case analysis on ``test_mode``,
+  whose only load there is the gate's ``SE``, clocks all 4,383. A gate held
+  open by constants is thus no way round it; the gates' ``SE`` has to stay
+  unknown to the timer, and ``test_mode`` then needs its own constraint.
 
 - The host inputs' hold cells: find why the repairs at the clock tree and at
   global routing put 60 ps more on them than routed hold needs.
