@@ -7,8 +7,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 # Shift mode selects scan_clk in the clock muxes, opens every clock gate through its test pin and selects the scan
-# input of every flop.
-set_case_analysis 1 [get_ports test_mode]
+# input of every flop. test_mode is held at 1 in the six clock muxes' select pins, not at its port: its other loads
+# are the clock gates' test pins (SE), here and in the partitions, and with SE held at 1 OpenSTA disables each gate's
+# CLK to GCLK arc ("CLK GCLK constant SE=1" in report_disabled_edges), so that no rising edge reached 3,934 of the
+# 5,380 registers at the top and 18,358 of 22,900 flat (route-16). With SE left to the timer, every register is
+# clocked through its gate.
+set_case_analysis 1 [get_pins {u_top_clocks.u_mux_*.u_mux/B2 u_top_clocks.u_mux_*.u_select_inverter/A}]
+# scan_en selects the scan input of every flop.
 set_case_analysis 1 [get_ports scan_en]
 
 # VARIATION
@@ -83,6 +88,14 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 2000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# TEST MODE
+# test_mode is static through a shift session: it rises before the first scan_clk edge and falls after the last, with
+# the clocks stopped. Here it still reaches the clock gates' SE pins, the partitions' test_mode pins and the muxes'
+# select pins (those held above). One core period bounds its wire.
+set_max_delay 943 -ignore_clock_latency -from [get_ports test_mode]
+# A static input has no hold check.
+set_false_path -hold -from [get_ports test_mode]
 
 # RESETS
 # Resets assert asynchronously into their synchronizers. One core period bounds the wire, and hold has no meaning.

@@ -11,9 +11,19 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode opens every clock gate through its test pin and selects the scan input of every flop.
-set_case_analysis 1 [get_ports test_mode]
+# Shift mode opens every clock gate through its test pin and selects the scan input of every flop. test_mode has no
+# case analysis: its only load is the root clock gate's test pin (SE), and with SE held at 1 OpenSTA disables the
+# gate's CLK to GCLK arc ("CLK GCLK constant SE=1" in report_disabled_edges), so that no rising edge reached 2,669 of
+# the 4,383 registers (route-16). With SE left to the timer, every register is clocked through the gate.
+# scan_en selects the scan input of every flop.
 set_case_analysis 1 [get_ports scan_en]
+
+# TEST MODE
+# test_mode is static through a shift session: it rises before the first scan_clk edge and falls after the last, with
+# the clocks stopped. One core period bounds its wire to the gate.
+set_max_delay 943 -ignore_clock_latency -from [get_ports test_mode]
+# A static input has no hold check.
+set_false_path -hold -from [get_ports test_mode]
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
