@@ -73,7 +73,13 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# No buffer is removed: in the top's first round of route-17 the incremental
+# global router stopped at the setup repair's first move (GRT-0703, "No
+# segment was found in the routing that connects to the pin position"), and
+# the same session with -skip_buffer_removal repaired setup -12.0 to +15.3 ps
+# by three swaps of threshold voltage and went on to route (scratch runs on
+# the same routed database).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
 # The kit's delay cells serve the hold repair only: allowed from the start,
 # they became the slew repair's wire buffers (two HB1xp67 of 100 and 134 ps
 # on lane 0's table address, -153.2 ps after the ECO in release 1.0).

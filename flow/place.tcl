@@ -9,12 +9,16 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 1 $library/$cell/$port
 }
-buffer_ports -inputs -outputs
 
 # TEST CONTROLS
-# Case analysis makes scan_en and test_mode constants, which repair_design
-# leaves unbuffered, so it is lifted while their trees are built.
+# Case analysis makes scan_en and test_mode constants, which buffer_ports and
+# repair_design leave unbuffered, so it is lifted while the ports are buffered
+# and their trees are built. With it set, buffer_ports passed over both ports
+# (route-16: 361 of 363 inputs buffered). The shift SDCs leave test_mode to
+# the timer since 0b511d0, and sign-off's electrical check then failed the
+# partition's test_mode, which met the clock gate's SE pin with no buffer.
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 
 # REPAIR
 estimate_parasitics -placement

@@ -215,20 +215,49 @@ if {[llength $dropped]} {
 # hold off them (ppr_channel.func.sdc and ppr_channel.shift.sdc, CROSSINGS). Flat, a copy's channel clock is the top's
 # clk_ch<c> in func mode, and in shift mode scan_clk through the copy's channel clock mux, where it gets a clock of its
 # own as the partition's scan_clk_ch; the same exceptions then stand between those clocks and the core clocks.
+# In shift mode they stand between registers only, those of the core trees and those of the copy's channel tree. The
+# top has no scan_clk_ch: it budgets its chain ports on scan_clk and times them into the partitions' pins at the scan
+# period, and a port of the top lies in no partition's scope. Between clocks, the exceptions also caught the top's
+# channel chains (scan_in and scan_out 1, 3, 5 and 7) and bounded each by one core period on top of its 2,000 ps port
+# budget: -2,394 ps at SS once shift mode clocked the gated registers (route-16's layout under the shift SDCs of
+# 0b511d0).
 if {[llength $levels] > 1} {
     set mode [lindex [split [file tail $sdc] .] end-1]
+    if {$mode ne "func"} {
+        foreach copy {0 1 2 3} {
+            set mux [get_pins -quiet u_top_clocks.u_mux_ch$copy.u_mux/Y]
+            if {[llength $mux]} {
+                create_generated_clock -name scan_clk_ch$copy -source [get_ports scan_clk] -divide_by 1 $mux
+            }
+        }
+        # all_registers -clock counts the registers of a generated clock under its master as well (all 22,900 under
+        # scan_clk in route-16), so the core trees' registers are scan_clk's less those of each generated clock.
+        set generated {}
+        foreach clock [all_clocks] {
+            if {[get_full_name $clock] ne "scan_clk"} {
+                foreach register [all_registers -clock $clock] {
+                    dict set generated [get_full_name $register] 1
+                }
+            }
+        }
+        set core_registers {}
+        foreach register [all_registers -clock [get_clocks scan_clk]] {
+            if {![dict exists $generated [get_full_name $register]]} {
+                lappend core_registers $register
+            }
+        }
+    }
     set applied 0
     foreach copy {0 1 2 3} {
         if {$mode eq "func"} {
             set core [get_clocks -quiet clk_core]
             set channel [get_clocks -quiet clk_ch$copy]
         } else {
-            set mux [get_pins -quiet u_top_clocks.u_mux_ch$copy.u_mux/Y]
-            if {[llength $mux]} {
-                create_generated_clock -name scan_clk_ch$copy -source [get_ports scan_clk] -divide_by 1 $mux
+            set core $core_registers
+            set channel {}
+            if {[llength [get_clocks -quiet scan_clk_ch$copy]]} {
+                set channel [all_registers -clock [get_clocks scan_clk_ch$copy]]
             }
-            set core [get_clocks -quiet scan_clk]
-            set channel [get_clocks -quiet scan_clk_ch$copy]
         }
         if {![llength $core] || ![llength $channel]} {
             continue
