@@ -415,6 +415,15 @@ Test
      - every clock mux selects ``scan_clk``, every gate is held open through
        its test pin
 
+The shift constraints hold ``test_mode`` at 1 in the six clock muxes' select
+pins, not at the port, and the partition's not at all: its other loads are the
+clock gates' test pins, and with a gate's test pin held at 1 OpenSTA disables
+the gate's ``CLK`` to ``GCLK`` arc, so that no rising edge reached the gated
+registers (``route-16``: 18,358 of 22,900 flat). In that mode ``test_mode`` is
+a static input, bounded by one core period and without a hold check
+(``constraints/dampier_ppr.shift.sdc`` and ``ppr_channel.shift.sdc``, TEST
+MODE).
+
 Chains stay within one functional domain. Where a chain passes from
 ``clk_core`` to ``clk_core_test`` a DLLx1 lockup latch sits at the change. In
 shift mode the APB registers' tree is about 400 ps shorter than ``clk_core``'s
