@@ -246,11 +246,13 @@ signoff:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-RECORD_CHECKS = bench,size,placement,routing,slack,exceptions
-
+# Each record run is a whole run, as the release run is: on route-17's top a
+# run of only the checks that give the figures counted 30,010 timed endpoints
+# where the whole run counts 28,996, and the whole run's record check failed
+# on that row.
 record:
-	signoff run signoff/$(PARTITION).toml --record --only $(RECORD_CHECKS) --out build/signoff/record-$(PARTITION)
-	signoff run signoff/dampier_ppr.toml --record --only $(RECORD_CHECKS) --out build/signoff/record-dampier_ppr
+	signoff run signoff/$(PARTITION).toml --record --out build/signoff/record-$(PARTITION)
+	signoff run signoff/dampier_ppr.toml --record --out build/signoff/record-dampier_ppr
 
 clean:
 	rm -rf $(BUILD)

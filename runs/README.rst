@@ -333,6 +333,26 @@ standard-cell area of the level without taps.
      - 0 (router)
      - 38,920 (flow)
      - 5,090.1
+   * - ``route-17``
+     - ``ppr_channel``
+     - rebuilt from placement with ``test_mode`` and ``scan_en`` buffered at their ports and shift SDCs that leave the gate's test pin to the timer; ECO one round (66 cells); sign-off 26 passed, ``record`` failed on the new exceptions and passed after the record run, only the ``tool:`` rows open
+     - +34.8 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,733 (flow)
+     - 3,740.7
+   * - ``route-17``
+     - ``dampier_ppr``
+     - rebuilt from the power grid; shift mode clocked through the gates; ECO one round (59 cells, setup -73.2 to +8.5 ps, no buffer removed); sign-off 27 passed, ``record`` as in the partition, ``sdc`` and ``levels`` open on their rows; flat timing passes both modes
+     - +4.6 (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (router)
+     - 39,144 (flow)
+     - 5,111.1
 
 Records:
 
@@ -382,6 +402,11 @@ Records:
   and unrouted nets to the repair's rewiring; the top's first sign-off since
   ``route-12`` (setup, hold, routing, DRC, LVS, power and IR pass), the flat
   clock table met and one flat setup miss of 0.4 ps.
+- ``route-17.rst``: the shift SDCs leave the clock gates' test pins to the
+  timer, so that shift mode is timed through the gates; the test controls
+  buffered at their ports; the ECO's setup repair without buffer removal
+  after ``GRT-0703``; the flat check's shift-mode crossings between registers
+  only; both levels rebuilt, flat timing passes both modes.
 - ``route-16.rst``: the partition's views written at the top's clock slew
   (the cause of ``route-15``'s flat miss), leaf-buffer copies for macro clock
   pins and far sinks (the top's clock-pin slew closed), the flat check's port

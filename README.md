@@ -14,84 +14,87 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after routing](runs/dampier_ppr_layout.png)
 
-The top of `route-16` (commit c055d7c) after routing, fill left out: cells
+The top of `route-17` (commit 8768fc0) after routing, fill left out: cells
 shaded by module, the four partitions along the south edge, the fail-row
 SRAMs upright in the north band, the `clk_core` trunk (red) and the clock
 gates (yellow). The partition's picture, `runs/ppr_channel_layout.png`, is
-`route-16`'s too.
+`route-17`'s too.
 
 **The design is not signed off.** Neither level has a SIGNOFF PASS, and
 neither can have one while the command refuses the partition's locked
-`macro_mw` of 0.0 (`tool:` rows). The latest build, `route-16`
-(`runs/route-16.rst`), is one `make signoff NUM_THREADS=12`: the partition
-from commit c58b171, the top from commit c055d7c (its clock tree onwards), and
-the flat timing check of commits a30ce2f and 4f51697 run again on the same
-databases.
+`macro_mw` of 0.0 (`tool:` rows). The latest build, `route-17`
+(`runs/route-17.rst`), is one `make signoff NUM_THREADS=12` of commit
+8768fc0: the partition rebuilt from placement, the top from its power grid.
+The top's sign-off and the own checks were started by hand with make's
+commands after the partition's run failed its `record` row alone, and the
+scan shift check ran again after bd4912f. Every figure below is from that
+build unless the Targets table names another run.
 
-- The partition (SIGNOFF OPEN) passes every check that the command can run,
-  27 of them (setup +35.4 ps, hold +6.0 ps), and leaves only power and IR
-  open: the command refuses the locked `macro_mw` of 0.0 (`tool:` rows,
-  tried again).
-- The top passes 25 checks in its full run, among them slack (setup
-  +1.7 ps, hold +3.7 ps at every corner in both modes), clocks (clock-pin
-  slew 45.2 ps at TT; `route-15`: 167.4 ps), electrical, routing, DRC, LVS,
-  power (29.8 mW) and IR (0.52%). What stays open is the `tool:` row on the
-  channel clocks' port budgets (`sdc`) and `levels`, which follows the
-  partition. The full run also failed `clocks` and `electrical` on their
-  stale pending rows and `record` on an old row; with those renewed the
-  checks that read them ran again on the same build (see the run record).
-- The partition's timing views are written at the clock slew that the top
-  delivers at each clock pin; at 0 ps they had every clock-to-output arc
-  about 13 ps early at SS, which was `route-15`'s flat setup miss.
-- Every macro clock pin, and register pins beyond the leaf reach, get a copy
-  of their leaf buffer: the fail-row SRAMs' 25 fF clock pins had read 64 to
-  65.5 ps of slew at TT.
-- Own checks: flat timing meets func mode (setup +1.7 ps at SS, hold
-  +6.1 ps at FF) and fails shift mode, where 18,358 of 22,900 register clock
-  pins get no rising clock edge: the shift SDCs hold `scan_en` at 1, and
-  OpenSTA then disables the clock gates' `CLK` to `GCLK` arc, so shift hold
-  through the gated registers goes unchecked in our own STA (the flow's too).
-  The flat clock table is met (`clk_core` skew 78.6 ps at SS). The IR
-  stand-in misses (0.814% and 0.840% at twice the workload's power, a listed
-  miss). The rest pass.
+- The partition: 26 checks pass in `make signoff` (setup +34.8 ps, hold
+  +5.0 ps), `record` failed on the two exceptions that 0b511d0 adds and
+  passed in a run after the record run, and only power and IR stay open: the command
+  refuses the locked `macro_mw` of 0.0 (`tool:` rows, tried again).
+- The top: 27 checks pass, among them slack (setup +4.6 ps, hold +6.2 ps at
+  every corner in both modes), clocks (clock-pin slew 48.1 ps at TT),
+  electrical, constrained, exceptions, routing, DRC, LVS, power (29.86 mW)
+  and IR (0.49%). `record` failed on the new exceptions and an old row of
+  timed endpoints, which a record run of only six checks had written (30,010
+  where the whole run counts 28,996). `make record` now runs each level's
+  whole sign-off with `--record`; those runs, on the same build, end SIGNOFF
+  OPEN with 26 passed (partition) and 27 passed (top). `sdc` (the channel
+  clocks' port budgets) and `levels`, which follows the partition, stay open
+  on their rows.
+- Shift mode is timed through the clock gates: the shift SDCs hold
+  `test_mode` at 1 in the clock muxes' select pins, not at the port, since
+  OpenSTA disabled each gate's `CLK` to `GCLK` arc with its test pin held at
+  1 (route-16: 18,358 of 22,900 register clock pins without a rising edge
+  flat). Now every register is clocked, and the top's shift-mode hold repair
+  at global routing sees them all.
+- `test_mode` and `scan_en` have input buffers at both levels; with case
+  analysis set, placement's `buffer_ports` had passed over them.
+- Own checks: flat timing passes both modes at SS and FF (func setup
+  +4.6 ps at SS, hold +5.8 ps at FF; shift hold +6.2 ps at FF). The
+  clock table (`clk_core` skew 78.9 ps at SS), scan shift, gated share, SLVT
+  share, utilization and floorplan pass. The IR stand-in misses (0.826% and
+  0.843% at twice the workload's power, a listed miss).
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
-another run. Route-16's figures are from the build described above (the
-partition from commit c58b171, the top from c055d7c, flat timing from
-a30ce2f), sign-off without the release bars and own checks on the same
-databases. Route-15's come from a build of commits 839c98b and 152d3b8, and
-route-12's from flow commit 92220ee.
+another run. Route-17's figures are from the build of commit 8768fc0
+described above, sign-off without the release bars and own checks on the
+same databases (scan shift with the script of bd4912f). Route-16's come from
+the partition of c58b171 and the top of c055d7c, and route-12's from flow
+commit 92220ee.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +35.4 ps (sign-off, both modes, all corners) | route-16 |
-| Hold at SS, TT and FF, partition | met | +6.0 ps (sign-off) | route-16 |
-| Setup, top | met | +1.7 ps (sign-off, both modes, all corners; route-15: +11.1 ps on views that ran 13 ps fast; release 1.0: -153.2 ps) | route-16 |
-| Hold, top | met | +3.7 ps (sign-off; release 1.0: shift -35.4 ps at FF) | route-16 |
-| Setup and hold, flat across both levels | met | func: setup +1.7 ps at SS and +217.3 ps at FF, hold +14.6 ps at SS and +6.1 ps at FF (route-15: setup -0.4 ps); shift: open, 18,358 of 22,900 register clock pins without a rising clock edge (the gated ones); the 4,542 others read setup +550.2 ps, hold +26.5 ps at SS and +5.5 ps at FF | route-16, `scripts/flat_timing` of 4f51697 |
-| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 512.9 ps at SS, 306.2 ps at FF | route-16, `scripts/clock_table` |
-| `clk_core` skew, flat | 100 ps or less | 78.6 ps at SS (434.3 to 512.9 ps; route-15: 84.1 ps), 41.5 ps at FF | route-16, `scripts/clock_table` |
-| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 266.9 to 297.8 ps, skew 29.3 ps at SS; 19.6 ps at FF | route-16, `scripts/clock_table` |
-| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-16, `scripts/clock_table` |
-| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | met; clock-pin slew 45.2 ps at TT (route-15: 167.4 ps on one `clk_core` leaf) | route-16 |
-| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | met (route-15: 18 clock pins of one `clk_core` leaf, worst 169.5 ps) | route-16 |
-| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-16, `scripts/gated_share` |
-| SLVT share of cells | 25% or less | 0% | route-16, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-16 (floorplan unchanged since route-11), `scripts/utilization` |
-| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-16, `scripts/utilization` |
+| Setup at SS, 5% OCV, partition | met | +34.8 ps (sign-off, both modes, all corners) | route-17 |
+| Hold at SS, TT and FF, partition | met | +5.0 ps (sign-off) | route-17 |
+| Setup, top | met | +4.6 ps (sign-off, both modes, all corners; route-16: +1.7 ps; release 1.0: -153.2 ps) | route-17 |
+| Hold, top | met | +6.2 ps (sign-off, shift mode now through the gates; release 1.0: shift -35.4 ps at FF) | route-17 |
+| Setup and hold, flat across both levels | met | func: setup +4.6 ps at SS and +208.5 ps at FF, hold +10.5 ps at SS and +5.8 ps at FF; shift: setup +301.1 ps at SS, hold +10.5 ps at SS and +6.2 ps at FF, every register clock pin with its rising edge (route-16: 18,358 of 22,900 without) | route-17, `scripts/flat_timing` of 8768fc0 |
+| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 512.8 ps at SS, 308.0 ps at FF | route-17, `scripts/clock_table` |
+| `clk_core` skew, flat | 100 ps or less | 78.9 ps at SS (433.9 to 512.8 ps; route-16: 78.6 ps), 42.1 ps at FF | route-17, `scripts/clock_table` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 266.7 to 295.3 ps, skew 27.5 ps at SS; 18.4 ps at FF | route-17, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-17, `scripts/clock_table` |
+| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | met: 40.1 ps at SS; clock-pin slew 48.1 ps at TT (route-15: 167.4 ps on one `clk_core` leaf) | route-17 |
+| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | met, with every port buffered (route-17's first attempt: the partition's `test_mode` without a buffer) | route-17 |
+| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-17, `scripts/gated_share` |
+| SLVT share of cells | 25% or less | 0% | route-17, `scripts/slvt_share` |
+| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-17 (floorplan unchanged since route-11), `scripts/utilization` |
+| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-17, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.814% and 0.840% (route-16, as in route-15) at an activity that draws twice the workload's power (open); top: 0.52% in sign-off (route-16; route-15: 0.49%), where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-16 (release 1.0 for the IR-only run) |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.826% and 0.843% (route-17; route-16: 0.814% and 0.840%) at an activity that draws twice the workload's power (open); top: 0.48% and 0.49% in sign-off (route-17), where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-17 (release 1.0 for the IR-only run) |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
-| Cells per partition (routed) | about 22,000 | 24,711 (21,791 after synthesis) | route-16 |
-| Top's own cells (routed) | about 16,000 | 38,920 (27,108 after synthesis) | route-16 |
+| Cells per partition (routed) | about 22,000 | 24,733 (21,791 after synthesis) | route-17 |
+| Top's own cells (routed) | about 16,000 | 39,144 (27,108 after synthesis) | route-17 |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
 | Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-16, `scripts/scan_shift` |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-17, `scripts/scan_shift` of bd4912f |
 
 ## Closed and open
 
@@ -166,24 +169,33 @@ Closed in route-16:
 - One build from one commit: the partition and the top of `route-16` come
   from one `make signoff` whose stages no later commit changes.
 
+Closed in route-17:
+
+- Shift mode is timed through the clock gates at both levels and flat (the
+  shift SDCs of 0b511d0); the top's shift-mode hold repair and the flat check
+  see every register.
+- Flat timing in shift mode: the partitions' crossing exceptions stand
+  between registers only, so the top's channel chain ports keep their scan
+  budget; the flat port reference equals the sign-off's in both modes.
+- `test_mode` and `scan_en` are buffered at their ports (the partition's
+  `electrical` had failed on `test_mode` once the SDC left it to the timer).
+- The ECO's setup repair removes no buffer: the incremental global router
+  stopped at its first move (`GRT-0703`) in route-17's first attempt.
+
 Open (each stands in `signoff/pending`):
 
 - The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows, tried again in route-16);
-  `scripts/ir_drop` stands in (0.814% and 0.840% at twice the workload's
+  `macro_mw` of 0.0 (`tool:` rows, tried again in route-17);
+  `scripts/ir_drop` stands in (0.826% and 0.843% at twice the workload's
   power, a listed miss). With them, `levels` at the top.
 - The top's `sdc` check on the channel clocks' port budgets (`tool:` row).
-- Shift mode in our own STA: the `scan_en` case analysis leaves the gated
-  registers without a rising clock edge (18,358 of 22,900 flat; 3,934 of
-  5,380 at the top and 2,669 of 4,383 in the partition in the flow's STA),
-  so the top's shift-mode hold repair and the flat check time only the
-  ungated ones. Flat timing fails on it since 4f51697; the constraints'
-  fix and a rebuild are next (`runs/route-16.rst`).
 
 Weaknesses found and left (not in `signoff/pending`, since no check fails on
-them): the host inputs carry about 60 ps more hold delay than routed hold
-needs (one keeps +1.7 ps of setup), and the flat check's shift-mode port
-reference is not the sign-off's (`runs/route-16.rst`).
+them): global routing to routing costs the top 84 ps of setup (+10.8 to
+-73.2 ps, which the ECO closes by six swaps) and is not traced; the host
+inputs' hold cells from `route-16` are not traced; OpenSTA's `check_setup`
+lists the gates' `SE` pins as unconstrained in shift mode, although the
+bound on `test_mode` times them (`runs/route-17.rst`).
 
 ## Layout
 
