@@ -216,7 +216,10 @@ OWN_CHECKS = \
 	"scripts/ir_drop $(PARTITION) build/$(PARTITION)/final.odb"
 
 # The partition's sign-off runs beside the top's flow, and the own checks
-# beside the top's sign-off; each sign-off's output follows once it ends.
+# beside the top's sign-off; each sign-off's output follows once it ends. The
+# top's sign-off runs whenever the top is built, whatever the partition's
+# verdict: in route-17 a partition run that failed only its record row had
+# left the top without one.
 # SIGNOFF_FLAGS passes --release to both levels' runs. Each sub-make names
 # its level's SDC files, since make passes the caller's on.
 SIGNOFF_FLAGS ?=
@@ -225,13 +228,13 @@ LEVEL_SDC = FUNC_SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.
 signoff:
 	$(MAKE) finish views LEVEL=$(PARTITION) VIEWS_FROM=finish $(call LEVEL_SDC,$(PARTITION))
 	@mkdir -p build/signoff
-	failed=0; \
+	failed=0; built=1; \
 	signoff run signoff/$(PARTITION).toml $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION) \
 	    > build/signoff/$(PARTITION).log 2>&1 & partition=$$!; \
-	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish $(call LEVEL_SDC,dampier_ppr) || failed=1; \
+	$(MAKE) finish LEVEL=dampier_ppr VIEWS_FROM=finish $(call LEVEL_SDC,dampier_ppr) || { failed=1; built=0; }; \
 	wait $$partition || failed=1; \
 	cat build/signoff/$(PARTITION).log; \
-	if [ $$failed = 0 ]; then \
+	if [ $$built = 1 ]; then \
 	    signoff run signoff/dampier_ppr.toml $(SIGNOFF_FLAGS) --out build/signoff/dampier_ppr \
 	        > build/signoff/dampier_ppr.log 2>&1 & top=$$!; \
 	    for check in $(OWN_CHECKS); do sh -c "$$check" || failed=1; done; \

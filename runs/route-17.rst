@@ -231,6 +231,29 @@ both levels' rows of ``runs/signoff.csv``:
 
 The top's row of timed endpoints is now 28,996, the whole run's figure.
 
+Whole runs on the same build after the record runs, which compare against
+those rows:
+
+::
+
+    SIGNOFF OPEN dampier_ppr (not signed off): 28 passed; open: sdc, levels; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN ppr_channel (not signed off): 27 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passes at both levels (20 of 20 and 19 of 19). The partition's run
+was started by a ``make -n signoff`` meant as a dry run: make still runs
+every recipe line that names ``$(MAKE)``, and that line starts the
+partition's sign-off. The run went to its end; the top's sign-off that the
+same line then started was stopped. A second whole partition run
+(``--out build/signoff/check17-ppr_channel``), at the same time as the others
+and the CI run, lost its routing check's ``openroad`` to the kernel's
+out-of-memory killer (exit -9, ``dmesg``: "Out of memory: Killed process
+29880 (openroad.bin)"). Its other checks matched, with ``record`` 19 of 19, and
+it is not counted.
+
+``make signoff`` now starts the top's sign-off whenever the top is built, so
+a partition run that fails does not leave the top without one (in this
+build it had failed on its ``record`` row alone).
+
 Own checks
 ----------
 

@@ -32,18 +32,20 @@ build unless the Targets table names another run.
 
 - The partition: 26 checks pass in `make signoff` (setup +34.8 ps, hold
   +5.0 ps), `record` failed on the two exceptions that 0b511d0 adds and
-  passed in a run after the record run, and only power and IR stay open: the command
-  refuses the locked `macro_mw` of 0.0 (`tool:` rows, tried again).
+  passed in a run after the record run, and only power and IR stay open:
+  the command refuses the locked `macro_mw` of 0.0 (`tool:` rows, tried
+  again).
 - The top: 27 checks pass, among them slack (setup +4.6 ps, hold +6.2 ps at
   every corner in both modes), clocks (clock-pin slew 48.1 ps at TT),
   electrical, constrained, exceptions, routing, DRC, LVS, power (29.86 mW)
   and IR (0.49%). `record` failed on the new exceptions and an old row of
   timed endpoints, which a record run of only six checks had written (30,010
   where the whole run counts 28,996). `make record` now runs each level's
-  whole sign-off with `--record`; those runs, on the same build, end SIGNOFF
-  OPEN with 26 passed (partition) and 27 passed (top). `sdc` (the channel
-  clocks' port budgets) and `levels`, which follows the partition, stay open
-  on their rows.
+  whole sign-off with `--record`. Whole runs after them on the same build
+  compare against the new rows and end SIGNOFF OPEN: the top with 28 passed
+  (`record` passes), open only `sdc` (the channel clocks' port budgets) and
+  `levels`, which follows the partition; the partition with 27 passed, open
+  only power and IR.
 - Shift mode is timed through the clock gates: the shift SDCs hold
   `test_mode` at 1 in the clock muxes' select pins, not at the port, since
   OpenSTA disabled each gate's `CLK` to `GCLK` arc with its test pin held at
@@ -181,6 +183,8 @@ Closed in route-17:
   `electrical` had failed on `test_mode` once the SDC left it to the timer).
 - The ECO's setup repair removes no buffer: the incremental global router
   stopped at its first move (`GRT-0703`) in route-17's first attempt.
+- `make record` runs whole sign-offs, and `make signoff` starts the top's
+  sign-off whenever the top is built, whatever the partition's verdict.
 
 Open (each stands in `signoff/pending`):
 
