@@ -73,7 +73,7 @@ set cts_trunk_other_clocks {u_top_clocks.u_mux_apb.u_mux}
 # ROUTING
 set groute_slew_margin 10                       ;# percent: the routed SE pins came out up to 1.5 ps over 160 ps in route-10
 set groute_setup_margin 20                       ;# ps: routing took 20 ps from the repaired paths in route-6
-set shift_hold_margin 10                         ;# ps, in shift mode only
+set shift_hold_margin 5                          ;# ps, in shift mode only: at 10, 181 hold cells at the return bus inputs left the route stage's global routing 4 tracks over (route-18)
 
 # ECO
 set eco_slew_margin 5                           ;# percent, on the routed and extracted wires

@@ -19,7 +19,7 @@ set floorplan_core {95.472 71.82}               ;# um, the outline frozen with t
 set floorplan_margin {0.432 0.54}             ;# x on the M5 and site grids, y two rows
 
 # POWER GRID
-set pdn_m5_pitch 2.7                          ;# twice the top's, for the register files' drop (route-2)
+set pdn_m5_pitch 1.35                         ;# um; at 2.7, one M2-M5 via stack a rail every 2.7 um left 5.8 mV under the compare adders (route-17)
 set pdn_pin_layers {M5 M6}
 set pdn_top_layer M6
 set pdn_macro_halo {2.16 1.89 2.16 1.89}       ;# um left, bottom, right, top: a row inside the rows' cut
