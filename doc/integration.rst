@@ -353,7 +353,8 @@ supply pins are M4 bars, reached from the M5 straps that cross them.
      - Straps, a pair every
      - Supply pins
    * - ``ppr_channel``
-     - M5 0.12 um, 2.7 um. M6 0.288 um, 5.4 um
+     - M5 0.12 um, 1.35 um (``route-18``; 2.7 um before). M6 0.288 um,
+       5.4 um
      - M5 and M6 straps
    * - ``dampier_ppr``
      - M5 0.12 um, 5.4 um. M6 0.288 um, 5.4 um. M7 0.544 um, 10.8 um, over
@@ -368,8 +369,11 @@ The chip's 2% static drop is split between the levels, since their drops add.
 Sign-off feeds each net over the level's supply pins on their highest layer
 and loads it with the power at the bench's workload. That power is 25.4 mW in
 the partition, 13.5 mW of it the register files' Liberty power and 5.9 mW the
-clock tree (``route-5``), and 30.2 mW at the top (``route-7``). The IR figures
-are sign-off's and both are open.
+clock tree (``route-5``), and 29.95 mW at the top (``route-18``). The top's
+figure is sign-off's. The partition's sign-off check stops on the locked
+``macro_mw`` of 0.0, so its figure is the project's stand-in,
+``scripts/ir_drop``, at a default activity that draws about twice the
+workload's power.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -381,19 +385,20 @@ are sign-off's and both are open.
      - Run
    * - ``ppr_channel``
      - 0.8%, 5.6 mV
-     - cells and register files at the workload, each register file at its
-       Liberty power with nothing added
-     - 1.27% on ``VDD``, 1.31% on ``VSS``, at the read-address register file
-       (open). That run still added 1.0 mW to each register file
-     - ``route-5``
+     - sign-off (stopped): cells and register files at the workload, each
+       register file at its Liberty power with nothing added. Stand-in:
+       inputs at activity 0.1, register files at their Liberty power
+     - 0.514% on ``VDD``, 0.498% on ``VSS`` (stand-in), at the read-address
+       register file's pins
+     - ``route-18``
    * - ``dampier_ppr``
      - 1.2%, 8.4 mV
      - cells and SRAMs at the workload, each ``fakeram7_64x256`` with 3.0 mW
-       added and the ``fakeram7_256x32`` with 2.0 mW, each partition at its
-       own run's power
-     - 5.13% on ``VDD``, 3.79% on ``VSS``, at cells beside lane 2's fail-row
-       SRAM (open)
-     - ``route-7``
+       added and the ``fakeram7_256x32`` with 2.0 mW, each partition at what
+       its timing view states (the command's note)
+     - 0.489% on ``VDD``, 0.493% on ``VSS``, at ``clk_core`` leaf buffers by
+       the west and east edges
+     - ``route-18``
 
 Test
 ----

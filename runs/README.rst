@@ -353,6 +353,26 @@ standard-cell area of the level without taps.
      - 0 (router)
      - 39,144 (flow)
      - 5,111.1
+   * - ``route-18``
+     - ``ppr_channel``
+     - rebuilt from the power grid with M5 straps a pair every 1.35 um; ECO one round (37 cells); sign-off 26 passed in its record run and 27 in the whole run after it (``record`` passes), only the ``tool:`` rows open; the IR stand-in passes (0.514%)
+     - +39.7 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,742 (flow)
+     - 3,746.1
+   * - ``route-18``
+     - ``dampier_ppr``
+     - rebuilt from the floorplan on the new views; shift-mode hold repaired with both modes loaded at global routing and in a last ECO round; routed -17.8 ps, ECO to +10.7 ps, shift round 5 cells; sign-off 27 passed in its record run and 28 in the whole run after it, ``sdc`` and ``levels`` open on their rows; every own check passes
+     - +6.4 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0 (router)
+     - 39,114 (flow)
+     - 5,105.5
 
 Records:
 
@@ -411,6 +431,10 @@ Records:
   (the cause of ``route-15``'s flat miss), leaf-buffer copies for macro clock
   pins and far sinks (the top's clock-pin slew closed), the flat check's port
   reference, and the top's sign-off with only ``tool:`` rows open.
+- ``route-18.rst``: the partition's M5 straps at 1.35 um from the IR
+  stand-in's hot spots (drop maps); the top's "84 ps lost to routing" traced
+  to the shift-mode hold repair, which now runs with the functional mode
+  loaded, at global routing and in a last ECO round; every own check passes.
 - ``route-13.rst``: both levels rebuilt with the slew, ECO, shift and lockup
   changes; the partition signed off (only the ``tool:`` rows open); the top's
   ECO stopped twice on pins without access and then in its second round's

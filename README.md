@@ -14,89 +14,83 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after routing](runs/dampier_ppr_layout.png)
 
-The top of `route-17` (commit 8768fc0) after routing, fill left out: cells
+The top of `route-18` (commit d2bfdce) after routing, fill left out: cells
 shaded by module, the four partitions along the south edge, the fail-row
 SRAMs upright in the north band, the `clk_core` trunk (red) and the clock
 gates (yellow). The partition's picture, `runs/ppr_channel_layout.png`, is
-`route-17`'s too.
+`route-18`'s too.
 
 **The design is not signed off.** Neither level has a SIGNOFF PASS, and
 neither can have one while the command refuses the partition's locked
-`macro_mw` of 0.0 (`tool:` rows). The latest build, `route-17`
-(`runs/route-17.rst`), is one `make signoff NUM_THREADS=12` of commit
-8768fc0: the partition rebuilt from placement, the top from its power grid.
-The top's sign-off and the own checks were started by hand with make's
-commands after the partition's run failed its `record` row alone, and the
-scan shift check ran again after bd4912f. Every figure below is from that
+`macro_mw` of 0.0 (`tool:` rows). The latest build, `route-18`
+(`runs/route-18.rst`), is commit d2bfdce: the partition rebuilt from its
+power grid and the top from its floorplan on the new views. The flow ran in a
+work tree of that commit (`make signoff`, then the top's `make finish` again
+after the changes that the record describes); the sign-off record runs and
+the own checks ran by hand with make's commands in the main checkout, where
+`make finish` found every stage unchanged. Every figure below is from that
 build unless the Targets table names another run.
 
-- The partition: 26 checks pass in `make signoff` (setup +34.8 ps, hold
-  +5.0 ps), `record` failed on the two exceptions that 0b511d0 adds and
-  passed in a run after the record run, and only power and IR stay open:
-  the command refuses the locked `macro_mw` of 0.0 (`tool:` rows, tried
-  again).
-- The top: 27 checks pass, among them slack (setup +4.6 ps, hold +6.2 ps at
-  every corner in both modes), clocks (clock-pin slew 48.1 ps at TT),
-  electrical, constrained, exceptions, routing, DRC, LVS, power (29.86 mW)
-  and IR (0.49%). `record` failed on the new exceptions and an old row of
-  timed endpoints, which a record run of only six checks had written (30,010
-  where the whole run counts 28,996). `make record` now runs each level's
-  whole sign-off with `--record`. Whole runs after them on the same build
-  compare against the new rows and end SIGNOFF OPEN: the top with 28 passed
-  (`record` passes), open only `sdc` (the channel clocks' port budgets) and
-  `levels`, which follows the partition; the partition with 27 passed, open
-  only power and IR.
-- Shift mode is timed through the clock gates: the shift SDCs hold
-  `test_mode` at 1 in the clock muxes' select pins, not at the port, since
-  OpenSTA disabled each gate's `CLK` to `GCLK` arc with its test pin held at
-  1 (route-16: 18,358 of 22,900 register clock pins without a rising edge
-  flat). Now every register is clocked, and the top's shift-mode hold repair
-  at global routing sees them all.
-- `test_mode` and `scan_en` have input buffers at both levels; with case
-  analysis set, placement's `buffer_ports` had passed over them.
-- Own checks: flat timing passes both modes at SS and FF (func setup
-  +4.6 ps at SS, hold +5.8 ps at FF; shift hold +6.2 ps at FF). The
-  clock table (`clk_core` skew 78.9 ps at SS), scan shift, gated share, SLVT
-  share, utilization and floorplan pass. The IR stand-in misses (0.826% and
-  0.843% at twice the workload's power, a listed miss).
+- Every own check passes: flat timing in both modes at SS and FF (func
+  setup +6.4 ps at SS, hold +5.9 ps at FF), the clock table (`clk_core`
+  skew 67.2 ps at SS), scan shift, gated share, SLVT share, utilization,
+  floorplan, and now the IR stand-in (0.514% and 0.498% against 0.8%;
+  `route-17`: 0.826% and 0.843%).
+- The partition's M5 straps stand a pair every 1.35 um. The stand-in's drop
+  map showed two spots on the rails under the compare unit's adder trees,
+  with the rest of the core under 1 mV.
+- The top: 28 checks pass in a whole run after its record run (`record` passes), among them slack (setup
+  +6.4 ps, hold +5.9 ps at every corner in both modes), clocks (clock-pin
+  slew 39.5 ps at TT, port registers within 34.3 ps of the mean), electrical,
+  constrained, exceptions, routing, DRC, LVS, power (29.95 mW) and IR
+  (0.49%). Open only `sdc` (the channel clocks' port budgets, `tool:` row)
+  and `levels`, which follows the partition.
+- The partition: 27 checks pass in a whole run after its record run (setup +39.7 ps, hold
+  +3.3 ps); open only power and IR, which the command refuses on the locked
+  `macro_mw` of 0.0 (`tool:` rows, tried again).
+- `route-17`'s "84 ps lost between global routing and routing" at the top
+  was the shift-mode hold repair at global routing, which saw shift mode
+  alone and took functional setup from +10.8 to -58.1 ps. It now runs with
+  both modes loaded as four scenes, and a last ECO round repairs shift-mode
+  hold on the extracted wires the same way. This build's top lost 12.5 ps
+  from global routing to routing on the four-scene reading.
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
-another run. Route-17's figures are from the build of commit 8768fc0
-described above, sign-off without the release bars and own checks on the
-same databases (scan shift with the script of bd4912f). Route-16's come from
-the partition of c58b171 and the top of c055d7c, and route-12's from flow
-commit 92220ee.
+another run. Route-18's figures are from the build of commit d2bfdce
+described above: sign-off record runs without the release bars, and own
+checks on the same databases. Route-16's come from the partition of c58b171
+and the top of c055d7c, and route-12's from flow commit 92220ee.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +34.8 ps (sign-off, both modes, all corners) | route-17 |
-| Hold at SS, TT and FF, partition | met | +5.0 ps (sign-off) | route-17 |
-| Setup, top | met | +4.6 ps (sign-off, both modes, all corners; route-16: +1.7 ps; release 1.0: -153.2 ps) | route-17 |
-| Hold, top | met | +6.2 ps (sign-off, shift mode now through the gates; release 1.0: shift -35.4 ps at FF) | route-17 |
-| Setup and hold, flat across both levels | met | func: setup +4.6 ps at SS and +208.5 ps at FF, hold +10.5 ps at SS and +5.8 ps at FF; shift: setup +301.1 ps at SS, hold +10.5 ps at SS and +6.2 ps at FF, every register clock pin with its rising edge (route-16: 18,358 of 22,900 without) | route-17, `scripts/flat_timing` of 8768fc0 |
-| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 512.8 ps at SS, 308.0 ps at FF | route-17, `scripts/clock_table` |
-| `clk_core` skew, flat | 100 ps or less | 78.9 ps at SS (433.9 to 512.8 ps; route-16: 78.6 ps), 42.1 ps at FF | route-17, `scripts/clock_table` |
-| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 266.7 to 295.3 ps, skew 27.5 ps at SS; 18.4 ps at FF | route-17, `scripts/clock_table` |
-| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-17, `scripts/clock_table` |
-| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | met: 40.1 ps at SS; clock-pin slew 48.1 ps at TT (route-15: 167.4 ps on one `clk_core` leaf) | route-17 |
-| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | met, with every port buffered (route-17's first attempt: the partition's `test_mode` without a buffer) | route-17 |
-| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-17, `scripts/gated_share` |
-| SLVT share of cells | 25% or less | 0% | route-17, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-17 (floorplan unchanged since route-11), `scripts/utilization` |
-| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-17, `scripts/utilization` |
+| Setup at SS, 5% OCV, partition | met | +39.7 ps (sign-off, both modes, all corners) | route-18 |
+| Hold at SS, TT and FF, partition | met | +3.3 ps (sign-off; route-17: +5.0 ps) | route-18 |
+| Setup, top | met | +6.4 ps (sign-off, both modes, all corners; route-17: +4.6 ps; release 1.0: -153.2 ps) | route-18 |
+| Hold, top | met | +5.9 ps (sign-off, both modes; route-17: +6.2 ps; release 1.0: shift -35.4 ps at FF) | route-18 |
+| Setup and hold, flat across both levels | met | func: setup +6.4 ps at SS and +216.9 ps at FF, hold +15.5 ps at SS and +5.9 ps at FF; shift: setup +288.0 ps at SS, hold +15.5 ps at SS and +5.9 ps at FF | route-18, `scripts/flat_timing` |
+| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 504.0 ps at SS, 307.8 ps at FF | route-18, `scripts/clock_table` |
+| `clk_core` skew, flat | 100 ps or less | 67.2 ps at SS (436.8 to 504.0 ps; route-17: 78.9 ps), 42.6 ps at FF | route-18, `scripts/clock_table` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 268.5 to 298.0 ps, skew 28.3 ps at SS; 18.8 ps at FF | route-18, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-18, `scripts/clock_table` |
+| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | met: 34.3 ps at SS; clock-pin slew 39.5 ps at TT (route-15: 167.4 ps on one `clk_core` leaf) | route-18 |
+| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | met, with every port buffered | route-18 |
+| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-18, `scripts/gated_share` |
+| SLVT share of cells | 25% or less | 0% | route-18, `scripts/slvt_share` |
+| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-18 (floorplan unchanged since route-11), `scripts/utilization` |
+| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-18, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row), `scripts/ir_drop` 0.826% and 0.843% (route-17; route-16: 0.814% and 0.840%) at an activity that draws twice the workload's power (open); top: 0.48% and 0.49% in sign-off (route-17), where each partition draws only what its timing view states (the command's note); an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-17 (release 1.0 for the IR-only run) |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row); `scripts/ir_drop` 0.514% and 0.498% (route-17: 0.826% and 0.843%) at an activity that draws twice the workload's power; top: 0.489% and 0.493% in sign-off, where each partition draws only what its timing view states (the command's note); top plus the partition's stand-in 1.00% and 0.99%; an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-18 (release 1.0 for the IR-only run) |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
-| Cells per partition (routed) | about 22,000 | 24,733 (21,791 after synthesis) | route-17 |
-| Top's own cells (routed) | about 16,000 | 39,144 (27,108 after synthesis) | route-17 |
+| Cells per partition (routed) | about 22,000 | 24,742 (21,791 after synthesis) | route-18 |
+| Top's own cells (routed) | about 16,000 | 39,114 (27,108 after synthesis) | route-18 |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
 | Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-17, `scripts/scan_shift` of bd4912f |
+| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-18, `scripts/scan_shift` |
 
 ## Closed and open
 
@@ -186,20 +180,35 @@ Closed in route-17:
 - `make record` runs whole sign-offs, and `make signoff` starts the top's
   sign-off whenever the top is built, whatever the partition's verdict.
 
+Closed in route-18:
+
+- The partition's IR stand-in (0.514% and 0.498%): M5 straps a pair every
+  1.35 um, from the drop map's spots under the compare unit's adder trees
+  (`runs/route-18.rst`, with drop maps from `scripts/drop_map`).
+- The top's shift-mode hold repair keeps functional setup: at global
+  routing it runs with both modes loaded (each mode's SDC written by OpenSTA,
+  since the sign-off helper's budgets work in one mode a session), and a last
+  ECO round (`flow/eco_shift.tcl`) repairs shift-mode hold on the extracted
+  wires. `route-17`'s "84 ps lost to routing" was that repair (69 ps) and the
+  estimates (15 ps).
+- Every own check passes.
+
 Open (each stands in `signoff/pending`):
 
 - The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows, tried again in route-17);
-  `scripts/ir_drop` stands in (0.826% and 0.843% at twice the workload's
-  power, a listed miss). With them, `levels` at the top.
+  `macro_mw` of 0.0 (`tool:` rows, tried again in route-18);
+  `scripts/ir_drop` stands in and passes. With them, `levels` at the top.
 - The top's `sdc` check on the channel clocks' port budgets (`tool:` row).
 
 Weaknesses found and left (not in `signoff/pending`, since no check fails on
-them): global routing to routing costs the top 84 ps of setup (+10.8 to
--73.2 ps, which the ECO closes by six swaps) and is not traced; the host
-inputs' hold cells from `route-16` are not traced; OpenSTA's `check_setup`
-lists the gates' `SE` pins as unconstrained in shift mode, although the
-bound on `test_mode` times them (`runs/route-17.rst`).
+them): the four-scene session reads functional setup up to 25 ps lower than
+the global routing stage's own two-corner session on the same database, not
+traced; `flow/eco_shift.tcl` repeats code of `flow/shift_hold.tcl` and
+`flow/eco.tcl`, left apart while the shared files were frozen during the
+build; the resizer's hold summary counts nothing in a session with several
+modes; OpenSTA's `check_setup` lists the gates' `SE` pins as unconstrained in
+shift mode, although the bound on `test_mode` times them
+(`runs/route-17.rst`).
 
 ## Layout
 
@@ -215,10 +224,10 @@ bound on `test_mode` times them (`runs/route-17.rst`).
   the locked limits and the open items.
 - `flow/`, `Makefile`: the Yosys and OpenROAD flow, one script per stage, with
   the clock trunk (`flow/trunk.tcl`), branch balancing (`flow/balance.tcl`),
-  the ECO stage (`flow/eco.sh`, `flow/eco.tcl`, `flow/eco_route.tcl`) and the hand-off views (`flow/handoff.mk`).
+  the ECO stage (`flow/eco.sh`, `flow/eco.tcl`, `flow/eco_route.tcl`, and at the top `flow/eco_shift.tcl`) and the hand-off views (`flow/handoff.mk`).
 - `scripts/`: own checks (gated share, SLVT share, utilization, floorplan and
   scan, four-state reset check, scan shift simulation, clock table, gate
-  table, flat timing, IR stand-in). `tests/`: their bad inputs, run by
+  table, flat timing, IR stand-in), and `drop_map`, which draws drop maps and checks nothing. `tests/`: the checks' bad inputs, run by
   `tests/run_check_faults`.
 - `runs/`: the run table, run records, the gate table and layout pictures.
 
@@ -233,7 +242,7 @@ platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 Where the command cannot serve the design, the item stays open with a reason
 that starts with `tool:` and an own check stands in. Now that is the
 partition's power and IR checks, which stop on the locked `macro_mw` of 0.0
-for the register files; `scripts/ir_drop` stands in.
+for the register files; `scripts/ir_drop` stands in (it passes on route-18).
 
 ## Use
 
