@@ -92,10 +92,10 @@ cts: place
 	    COMMON|CLOCK TREE,$(OPENROAD) flow/cts.tcl)
 
 groute: cts
-	$(call stage,groute,$(BUILD)/groute.odb,flow/groute.tcl $(if $(LEVEL_VIEWS),flow/mode_sdc.tcl flow/shift_hold.tcl \
-	    $(SHIFT_SDC)) $(COMMON) $(BUILD)/cts.odb $(TIMING),COMMON|CLOCK TREE|ROUTING, \
-	    $(OPENROAD) flow/groute.tcl $(if $(LEVEL_VIEWS),&& MODE=func $(OPENROAD) flow/mode_sdc.tcl \
-	    && MODE=shift $(OPENROAD) flow/mode_sdc.tcl && $(OPENROAD) flow/shift_hold.tcl))
+	$(call stage,groute,$(BUILD)/groute.odb,flow/groute.tcl $(if $(LEVEL_VIEWS),flow/mode_sdc.tcl flow/scenes.tcl \
+	    flow/shift_hold.tcl $(SHIFT_SDC)) $(COMMON) $(BUILD)/cts.odb $(TIMING),COMMON|CLOCK TREE|ROUTING, \
+	    $(OPENROAD) flow/groute.tcl $(if $(LEVEL_VIEWS),&& MODE=func SDC_STAGE=groute $(OPENROAD) flow/mode_sdc.tcl \
+	    && MODE=shift SDC_STAGE=groute $(OPENROAD) flow/mode_sdc.tcl && $(OPENROAD) flow/shift_hold.tcl))
 
 route: groute
 	$(call stage,route,$(BUILD)/route.odb,flow/route.tcl $(COMMON) $(BUILD)/groute.odb $(TIMING), \
@@ -113,15 +113,13 @@ GDS_ENV = LYT_FILE=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt LEF_FILES="$(I
 # rounds: the second repairs what the first round's own routing left
 # (flow/eco.sh; a round whose router stops is routed again in fresh sessions).
 # At the top, a last round repairs shift-mode hold on the routed wires with
-# both modes loaded (flow/eco_shift.tcl), on constraints written from the
-# ECO's database (flow/write_mode_sdc.tcl).
+# both modes loaded (flow/eco_shift.tcl, on constraints that flow/mode_sdc.tcl
+# writes from the ECO's database).
 eco: route
 	$(call stage,eco,$(BUILD)/eco.odb,flow/extract.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl \
-	    $(if $(LEVEL_VIEWS),flow/write_mode_sdc.tcl flow/eco_shift.tcl $(SHIFT_SDC)) \
+	    $(if $(LEVEL_VIEWS),flow/mode_sdc.tcl flow/scenes.tcl flow/eco_shift.tcl $(SHIFT_SDC)) \
 	    $(COMMON) $(BUILD)/route.odb $(TIMING),COMMON|CLOCK TREE|ECO, \
-	    $(OPENROAD) flow/extract.tcl && OPENROAD='$(OPENROAD)' flow/eco.sh \
-	    $(if $(LEVEL_VIEWS),&& MODE=func SDC_STAGE=eco $(OPENROAD) flow/write_mode_sdc.tcl \
-	    && MODE=shift SDC_STAGE=eco $(OPENROAD) flow/write_mode_sdc.tcl && $(OPENROAD) flow/eco_shift.tcl))
+	    $(OPENROAD) flow/extract.tcl && OPENROAD='$(OPENROAD)' $(if $(LEVEL_VIEWS),ECO_SHIFT=1) flow/eco.sh)
 
 finish: eco
 	$(call stage,finish,$(BUILD)/final.gds,flow/finish.tcl flow/gds.py $(COMMON) $(BUILD)/eco.odb \

@@ -93,6 +93,21 @@ proc flow_failure {message {details {}}} {
     }
 }
 
+# The detailed router passes over a net that has no global route without a
+# word, so after each routing every net with two pins or more must have a wire.
+proc check_wired {stage} {
+    set unwired {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unwired [$net getName]
+        }
+    }
+    if {[llength $unwired]} {
+        flow_failure "$stage: [llength $unwired] nets have no wire after routing" $unwired
+    }
+}
+
 proc check_constraints {} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

@@ -8,7 +8,7 @@
 # open ends with status 4: the router prints that net's name outside the
 # session's logger, so it is read here from the session's output and
 # recorded as "net NAME", and the round is routed again in the same way.
-# Usage: OPENROAD='openroad -no_init -no_splash -exit' flow/eco.sh
+# Usage: OPENROAD='openroad -no_init -no_splash -exit' [ECO_SHIFT=1] flow/eco.sh
 set -u
 session_log=$BUILD/logs/eco.session.log
 
@@ -28,14 +28,12 @@ run_session() {
     fi
 }
 
-for round in 1 2; do
-    if [ "$round" -eq 1 ]; then
-        access_file=$BUILD/eco.access.txt
-    else
-        access_file=$BUILD/eco$round.access.txt
-    fi
+# Runs a round's repair session, then routes it again in fresh sessions while
+# its routing stops.
+run_round() {
+    access_file=$BUILD/$2.access.txt
     rm -f "$access_file"
-    run_session flow/eco.tcl
+    run_session "$1"
     while [ "$status" -eq 3 ]; do
         echo "ECO: round $round routes again in a fresh session"
         run_session flow/eco_route.tcl
@@ -44,4 +42,20 @@ for round in 1 2; do
         echo "ECO: round $round failed with status $status"
         exit "$status"
     fi
-done
+}
+
+round=1
+run_round flow/eco.tcl eco
+round=2
+run_round flow/eco.tcl eco2
+# At the top (ECO_SHIFT=1), a last round repairs shift-mode hold with both
+# modes loaded (flow/eco_shift.tcl), on each mode's constraints as OpenSTA
+# writes them from the ECO's database and its extracted wires
+# (flow/mode_sdc.tcl).
+if [ "${ECO_SHIFT:-0}" = 1 ]; then
+    for mode in func shift; do
+        MODE=$mode SDC_STAGE=eco $OPENROAD flow/mode_sdc.tcl || exit 1
+    done
+    round=shift
+    run_round flow/eco_shift.tcl eco_shift
+fi

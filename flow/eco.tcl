@@ -48,16 +48,7 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $slew_violations == 0 && $capacitan
     exit
 }
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-set net_pins_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set net_pins_before [$net getName] [eco_net_pins $net]
-    }
-}
+set snapshot [eco_snapshot]
 # The incremental global routing starts before the repair, so that it sees the
 # nets that the repair creates. Started after it, the global router left two
 # of route-15's new nets in its second round without a route (net25045 and
@@ -90,65 +81,14 @@ foreach cell $cts_hold_delay_cells {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+set changed [eco_place_changes $snapshot]
 puts "ECO: round $round: [llength $changed] new or resized cells"
 
 # Routing every net again moved the routed top's setup from -4.7 to -27.7 ps
 # (release 1.0's routing, scratch run), so only the nets of new and resized
-# cells are routed again, with those of their neighbours: a neighbour's pin
-# can lose its access beside a new cell, and the router then stops
-# (DRT-1231, partition).
-set dirty [eco_dirty_nets $changed $eco_neighbour_halo]
-
-# A buffer that the setup repair removes leaves no changed cell behind, and the
-# net that survives it gains the buffer's loads without a wire to them: in
-# route-15's first round the router left such a net open (DRT-0206, _09841_,
-# "1 pin not visited"). Every net whose pins changed is routed again.
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $net_pins_before $name]
-                              || [dict get $net_pins_before $name] ne [eco_net_pins $net])} {
-        dict set dirty $name $net
-    }
-}
-eco_destroy_wires $dirty
-puts "ECO: [dict size $dirty] nets routed again"
-# A fresh session's incremental routing reports a little congestion that the
-# detailed router clears (route-8, partition), so only its violations count.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$tag.congestion.rpt
-repair_antennas -iterations 5 -ratio_margin 20
-# The placed round is kept before routing. If the router stops on a pin
-# without an access point (DRT-1231: route-10's partition on
-# above_key[147]_reg/SI, route-11's top on u_lane1.read_state[0]_reg/SE,
-# neither a cell that the ECO changed), the session records the pin and ends
-# with status 3, and flow/eco_route.tcl routes the round again in a fresh
-# session.
-write_db $unrouted
-file delete -force $access_file
-set pin [eco_detailed_route $tag]
-if {$pin eq "open"} {
-    exit 4
-}
-if {$pin ne ""} {
-    set output [open $access_file w]
-    puts $output $pin
-    close $output
-    exit 3
-}
-eco_write_result $tag
+# cells are routed again, with those of their neighbours (a neighbour's pin
+# can lose its access beside a new cell, and the router then stops:
+# DRT-1231, partition) and every net whose pins changed. The placed round is
+# kept before routing, and a routing that stops is routed again in fresh
+# sessions (eco_route_round).
+eco_route_changes $changed $snapshot

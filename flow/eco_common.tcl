@@ -1,9 +1,9 @@
 # Shared by the ECO stage's sessions: flow/eco.tcl repairs a round and routes
-# it once in its own session; flow/eco_route.tcl routes it again in a fresh
-# session when the first routing stopped.
+# it once in its own session, and at the top flow/eco_shift.tcl repairs
+# shift-mode hold in a last round (ECO_ROUND=shift); flow/eco_route.tcl routes
+# a round again in a fresh session when the first routing stopped.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set source [expr {$round == 1 ? "route" : "eco"}]
-set tag [expr {$round == 1 ? "eco" : "eco$round"}]
+lassign [dict get {1 {route eco} 2 {eco eco2} shift {eco eco_shift}} $round] source tag
 # The round's placed database, its destroyed wires not yet routed, and the
 # pins on which its routing stopped, one a line.
 set unrouted $build/$tag.unrouted.odb
@@ -129,17 +129,7 @@ proc eco_write_result {tag} {
     if {$violations > 0} {
         flow_failure "detailed routing after the ECO ends with $violations violations"
     }
-    # The router passes over a net that has no global route without a word.
-    set unwired {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend unwired [$net getName]
-        }
-    }
-    if {[llength $unwired]} {
-        flow_failure "[llength $unwired] nets have no wire after the ECO's routing" $unwired
-    }
+    check_wired "the ECO's routing ($tag)"
     check_antennas -report_file $build/reports/$tag.antenna.rpt
     global_connect
     check_placement -verbose
@@ -151,4 +141,103 @@ proc eco_write_result {tag} {
     report_stage $tag
     puts "ECO: slew violations [sta::max_slew_violation_count], capacitance violations\
         [sta::max_capacitance_violation_count] after routing"
+}
+
+# The cells' masters and the nets' pins before a repair, so that
+# eco_place_changes and eco_changed_nets can find what it changed.
+proc eco_snapshot {} {
+    set block [ord::get_db_block]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [eco_net_pins $net]
+        }
+    }
+    return [dict create masters $masters pins $pins]
+}
+
+# Legalizes a repair: only new and resized cells move, the others are locked
+# around the detailed placement. Returns the new and resized cells.
+proc eco_place_changes {snapshot} {
+    set masters [dict get $snapshot masters]
+    set changed {}
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return $changed
+}
+
+# The nets to route again after a repair: those of the new and resized cells
+# and their neighbours (eco_dirty_nets), and every net whose pins changed. A
+# buffer that the setup repair removes leaves no changed cell behind, and the
+# net that survives it gains the buffer's loads without a wire to them: in
+# route-15's first round the router left such a net open (DRT-0206, _09841_,
+# "1 pin not visited").
+proc eco_changed_nets {changed snapshot halo} {
+    set pins [dict get $snapshot pins]
+    set dirty [eco_dirty_nets $changed $halo]
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [eco_net_pins $net])} {
+            dict set dirty $name $net
+        }
+    }
+    return $dirty
+}
+
+# Routes a repaired round: the nets that eco_changed_nets finds lose their
+# wires, the incremental global routing that the round started ends, and the
+# detailed router routes them (eco_route_round).
+proc eco_route_changes {changed snapshot} {
+    global build tag eco_neighbour_halo
+    set dirty [eco_changed_nets $changed $snapshot $eco_neighbour_halo]
+    eco_destroy_wires $dirty
+    puts "ECO: $tag: [dict size $dirty] nets routed again"
+    # A fresh session's incremental routing reports a little congestion that
+    # the detailed router clears (route-8, partition), so only its violations
+    # count.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/$tag.congestion.rpt
+    repair_antennas -iterations 5 -ratio_margin 20
+    eco_route_round
+}
+
+# Routes a repaired round once, after keeping its placed database. If the
+# router stops on a pin without an access point (DRT-1231: route-10's
+# partition on above_key[147]_reg/SI, route-11's top on
+# u_lane1.read_state[0]_reg/SE, neither a cell that the ECO changed), the
+# session records the pin and ends with status 3, and flow/eco.sh has
+# flow/eco_route.tcl route the round again in a fresh session; a net left
+# open ends it with status 4.
+proc eco_route_round {} {
+    global unrouted access_file tag
+    write_db $unrouted
+    file delete -force $access_file
+    set pin [eco_detailed_route $tag]
+    if {$pin eq "open"} {
+        exit 4
+    }
+    if {$pin ne ""} {
+        set output [open $access_file w]
+        puts $output $pin
+        close $output
+        exit 3
+    }
+    eco_write_result $tag
 }

@@ -32,4 +32,22 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route.incremental.rpt
 estimate_parasitics -global_routing
 report_stage repaired
+
+# FRESH ROUTES
+# The route stage routes the repaired placement afresh (flow/route.tcl), and
+# fresh routes read worse than this session's incremental ones: on route-18's
+# top, functional setup at SS read +20.3 ps here and -5.3 ps on a fresh
+# global routing of the same placement (flow/shift_hold.tcl's first report),
+# and the routed top -21.7 ps. So the repaired placement is routed again from
+# scratch, and setup and hold are repaired once more on those routes.
+global_route -congestion_report_file $build/reports/route.fresh.rpt
+estimate_parasitics -global_routing
+report_stage fresh
+global_route -start_incremental
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/route.fresh_incremental.rpt
+estimate_parasitics -global_routing
+report_stage fresh_repaired
 write_stage groute
