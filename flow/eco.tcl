@@ -4,7 +4,7 @@ source flow/eco_common.tcl
 # repairs what the first round's own routing left (ECO_ROUND=2). In route-11
 # the partition's first round closed hold at +3.5 ps on estimates for the
 # nets it changed, and read -0.9 ps once they were routed and extracted.
-eco_open $source
+eco_open $source $build/$source.spef
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING

@@ -9,7 +9,13 @@ lassign [dict get {1 {route eco} 2 {eco eco2} shift {eco eco_shift}} $round] sou
 set unrouted $build/$tag.unrouted.odb
 set access_file $build/$tag.access.txt
 
-proc eco_open {input} {
+# Opens a database for a round. With spef, the extracted wires are read
+# before the constraints, as sign-off reads them, so that the port budgets
+# count from the register that sign-off picks (at_mean_arrival): on
+# route-18's final top, functional setup at SS read +9.4 ps with the
+# constraints read first and +6.0 ps with the wires first, at
+# host_row[41]_reg/D, where sign-off read +6.4 ps (scratch sessions).
+proc eco_open {input {spef ""}} {
     global place_flavors
     open_stage $input {ss ff}
 
@@ -27,6 +33,9 @@ proc eco_open {input} {
         }
     }
     set ::clock_tree_built 1
+    if {$spef ne ""} {
+        read_spef $spef
+    }
     read_constraints func
     set_propagated_clock [all_clocks]
     set_layers
