@@ -373,6 +373,26 @@ standard-cell area of the level without taps.
      - 0 (router)
      - 39,114 (flow)
      - 5,105.5
+   * - ``route-19``
+     - ``ppr_channel``
+     - rebuilt from the floorplan (flow ``0691cea``); global routing repairs again on fresh routes (one hold cell); ECO one round (40 cells), reading the SPEF before the SDC; sign-off 27 passed in the whole run after its record run, only the ``tool:`` rows open
+     - +39.7 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,746 (flow)
+     - 3,746.4
+   * - ``route-19``
+     - ``dampier_ppr``
+     - rebuilt from the floorplan; fresh-route repair at global routing (+19.8 incremental, -19.4 fresh, +3.3 after, -7.3 at the next fresh routing); routed -14.6 ps, ECO to +2.0 ps, shift round 3 cells; sign-off 28 passed in the whole run after its record run, ``sdc`` and ``levels`` open on their rows; every own check passes
+     - +4.1 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0 (router)
+     - 39,119 (flow)
+     - 5,105.7
 
 Records:
 
@@ -431,6 +451,11 @@ Records:
   (the cause of ``route-15``'s flat miss), leaf-buffer copies for macro clock
   pins and far sinks (the top's clock-pin slew closed), the flat check's port
   reference, and the top's sign-off with only ``tool:`` rows open.
+- ``route-19.rst``: the four-scene session's 25 ps traced to fresh against
+  incremental global routes (routing on the stored routes tried and left
+  out, a second repair on fresh routes kept), the ECO's 2.6 ps to the order
+  of SDC and wires; the shift-mode repairs merged with the ECO's procedures;
+  both levels rebuilt, every own check passes.
 - ``route-18.rst``: the partition's M5 straps at 1.35 um from the IR
   stand-in's hot spots (drop maps); the top's "84 ps lost to routing" traced
   to the shift-mode hold repair, which now runs with the functional mode
