@@ -64,7 +64,7 @@ set_input_delay {*}$core -min 0 [get_ports rec_ready]
 set repair_inputs [get_ports {rep_request rep_op[*] rep_key[*]}]
 set_input_delay {*}$core -max 490 $repair_inputs
 set_input_delay {*}$core -min 0 $repair_inputs
-set repair_outputs [get_ports {rep_ack rep_aborted}]
+set repair_outputs [get_ports {rep_ack rep_aborted rep_busy}]
 set_output_delay {*}$core -max 490 $repair_outputs
 set_output_delay {*}$core -min 0 $repair_outputs
 

@@ -61,7 +61,7 @@ set data_inputs [get_ports {host_row[*] host_col[*] cfg_valid cfg_write cfg_addr
   rep_request rep_op[*] rep_key[*]}]
 set_input_delay {*}$scan -max 2500 $data_inputs
 set_input_delay {*}$scan -min 0 $data_inputs
-set data_outputs [get_ports {fence_ready cfg_ack cfg_rdata[*] rec_valid rec_data[*] rep_ack rep_aborted
+set data_outputs [get_ports {fence_ready cfg_ack cfg_rdata[*] rec_valid rec_data[*] rep_ack rep_aborted rep_busy
   test_clock_request analysis_request channel_clock_request dfi_row[*] dfi_col[*] dfi_wrdata[*] dfi_wrdata_en}]
 set_output_delay {*}$scan -max 2500 $data_outputs
 set_output_delay {*}$scan -min 0 $data_outputs

@@ -94,7 +94,7 @@ Budgets
      - The repair scheduler at the centre of the north band is up to 200 um
        away (255 ps), and the partition decodes the request into a register
        (195 ps), so 255 ps plus half of 465 ps.
-   * - ``rep_ack``, ``rep_aborted``
+   * - ``rep_ack``, ``rep_aborted``, ``rep_busy``
      - out
      - 490 ps
      - A register drives the pin (160 ps), and the scheduler takes the answer

@@ -493,7 +493,12 @@ is pending:
    runs. A passing retest leaves the entry soft repaired.
 
 The order of repairs across channels is free. Within a channel they follow
-ascending set and way in each pass. ``TABLE_CLEAR`` written while a repair runs
+ascending set and way in each pass. A repair runs from the first command of
+its PPR sequence; one that still waits for its channel's test is withdrawn by
+clearing ``REPAIR_ENABLE`` or by ``TABLE_CLEAR``, and its entry stays pending.
+``TABLE_CLEAR`` also withdraws a retest that waits. The scheduler runs one
+repair at a time, so a repair that waits for its channel's test holds off the
+other channels' repairs too. ``TABLE_CLEAR`` written while a repair runs
 takes effect when that repair has ended, and the scheduler then starts afresh.
 
 A PPR sequence on the bus is: MRS to mode register 12 with value 1 (soft) or
@@ -848,14 +853,21 @@ Partition ports
      - in
      - 1, 2, 20
      - ``clk_core``
-     - repair request, level, held until ``rep_ack`` rises; ``rep_op`` 0 soft
-       repair, 1 hard repair, 2 retest
+     - repair request, level, held until ``rep_ack`` rises or withdrawn while
+       ``rep_busy`` is low; ``rep_op`` 0 soft repair, 1 hard repair, 2 retest
    * - ``rep_ack``, ``rep_aborted``
      - out
      - 1, 1
      - ``clk_core``
      - four-phase answer: ``rep_ack`` rises when the operation has ended and
        falls after ``rep_request`` falls
+   * - ``rep_busy``
+     - out
+     - 1
+     - ``clk_core``
+     - register output, high from the cycle after the requested operation
+       starts until ``rep_ack`` rises; an operation that starts in the cycle
+       its request is withdrawn runs to its end and is answered
    * - ``test_clock_request``
      - out
      - 1

@@ -149,6 +149,7 @@ module dampier_ppr (
   logic [19:0]       rep_key;
   logic [3:0]        rep_ack;
   logic [3:0]        rep_aborted;
+  logic [3:0]        rep_busy;
   logic              scheduler_idle;
   logic              repair_busy;
   logic [15:0]       soft_repair_count;
@@ -452,6 +453,7 @@ module dampier_ppr (
     .rep_key               (rep_key),
     .rep_ack               (rep_ack),
     .rep_aborted           (rep_aborted),
+    .rep_busy              (rep_busy),
     .log_full              (log_full),
     .log_queue_full        (log_queue_full),
     .log_push              (log_push),
@@ -516,6 +518,7 @@ module dampier_ppr (
     .rep_key            (rep_key),
     .rep_ack            (rep_ack[0]),
     .rep_aborted        (rep_aborted[0]),
+    .rep_busy           (rep_busy[0]),
     .test_clock_request (test_clock_request[0]),
     .channel_clock_request (channel_clock_request[0]),
     .analysis_request   (analysis_request[0])
@@ -554,6 +557,7 @@ module dampier_ppr (
     .rep_key            (rep_key),
     .rep_ack            (rep_ack[1]),
     .rep_aborted        (rep_aborted[1]),
+    .rep_busy           (rep_busy[1]),
     .test_clock_request (test_clock_request[1]),
     .channel_clock_request (channel_clock_request[1]),
     .analysis_request   (analysis_request[1])
@@ -592,6 +596,7 @@ module dampier_ppr (
     .rep_key            (rep_key),
     .rep_ack            (rep_ack[2]),
     .rep_aborted        (rep_aborted[2]),
+    .rep_busy           (rep_busy[2]),
     .test_clock_request (test_clock_request[2]),
     .channel_clock_request (channel_clock_request[2]),
     .analysis_request   (analysis_request[2])
@@ -630,6 +635,7 @@ module dampier_ppr (
     .rep_key            (rep_key),
     .rep_ack            (rep_ack[3]),
     .rep_aborted        (rep_aborted[3]),
+    .rep_busy           (rep_busy[3]),
     .test_clock_request (test_clock_request[3]),
     .channel_clock_request (channel_clock_request[3]),
     .analysis_request   (analysis_request[3])

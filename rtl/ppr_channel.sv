@@ -45,6 +45,7 @@ module ppr_channel #(
   input  logic [19:0]  rep_key,
   output logic         rep_ack,
   output logic         rep_aborted,
+  output logic         rep_busy,
 
   // REGION CLOCKS
   output logic         test_clock_request,
@@ -237,6 +238,7 @@ module ppr_channel #(
     .rep_op               (rep_op),
     .rep_ack              (rep_ack),
     .rep_aborted          (rep_aborted),
+    .rep_busy             (rep_busy),
     .channel_reset        (ch_reset_carried),
     .channel_busy         (busy_synced),
     .read_count           (read_count),

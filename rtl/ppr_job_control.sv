@@ -24,6 +24,7 @@ module ppr_job_control (
   input  logic [1:0]  rep_op,
   output logic        rep_ack,
   output logic        rep_aborted,
+  output logic        rep_busy,
 
   // CHANNEL STATE
   input  logic        channel_reset,
@@ -127,12 +128,17 @@ module ppr_job_control (
   assign end_empty_test = test_busy & test_empty_held;
 
   // JOBS
+  // rep_busy is a register copy of job_retest | job_ppr: high from the
+  // cycle after a repair or retest job starts until the cycle its rep_ack
+  // rises, so the scheduler knows whether a request it withdraws has started.
   always_ff @(posedge clk) begin
     if (reset) begin
       job_test <= 1'b0;
       job_retest <= 1'b0;
       job_ppr <= 1'b0;
+      rep_busy <= 1'b0;
     end else begin
+      rep_busy <= start_retest_job | start_ppr_job | (job_retest & ~end_retest_job) | (job_ppr & ~end_ppr_job);
       if (start_test_job) begin
         job_test <= 1'b1;
       end else if (end_test_job) begin

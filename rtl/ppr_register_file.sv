@@ -88,6 +88,8 @@ module ppr_register_file (
   access_state_t access_state;
 
   logic        request_synced;
+  logic        access_cut;
+  logic        answer;
   logic [9:0]  access_address;
   logic        access_write;
   logic [31:0] access_data;
@@ -146,15 +148,26 @@ module ppr_register_file (
   assign cfg_addr = offset;
   assign cfg_wdata = access_data;
 
+  // An APB reset drops the request in mid-access. The access still ends
+  // whole, but unanswered, so that a transfer started after the reset is
+  // decoded afresh and never takes the cut access's answer.
+  assign answer = request_synced && !access_cut;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       access_state <= ACCESS_IDLE;
+      access_cut <= 1'b0;
       core_ack <= 1'b0;
       cfg_valid <= '0;
       table_read_request <= '0;
       log_read_request <= 1'b0;
     end else begin
       cfg_valid <= '0;
+      if (access_state == ACCESS_IDLE) begin
+        access_cut <= 1'b0;
+      end else if (!request_synced) begin
+        access_cut <= 1'b1;
+      end
       case (access_state)
         ACCESS_IDLE: begin
           if (request_synced) begin
@@ -170,14 +183,14 @@ module ppr_register_file (
           end else if (top_read && offset == OFFSET_LOG_DATA) begin
             access_state <= ACCESS_LOG;
           end else begin
-            access_state <= ACCESS_RESPOND;
-            core_ack <= 1'b1;
+            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            core_ack <= answer;
           end
         end
         ACCESS_CHANNEL: begin
           if (cfg_ack[channel]) begin
-            access_state <= ACCESS_RESPOND;
-            core_ack <= 1'b1;
+            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            core_ack <= answer;
           end
         end
         ACCESS_TABLE: begin
@@ -187,8 +200,8 @@ module ppr_register_file (
           end
           if (table_read_request != '0 && table_read_ack[table_channel]) begin
             table_read_request <= '0;
-            access_state <= ACCESS_RESPOND;
-            core_ack <= 1'b1;
+            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            core_ack <= answer;
           end
         end
         ACCESS_LOG: begin
@@ -197,8 +210,8 @@ module ppr_register_file (
           end
           if (log_read_request && log_read_ack) begin
             log_read_request <= 1'b0;
-            access_state <= ACCESS_RESPOND;
-            core_ack <= 1'b1;
+            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            core_ack <= answer;
           end
         end
         default: begin

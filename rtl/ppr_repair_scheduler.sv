@@ -22,6 +22,7 @@ module ppr_repair_scheduler (
   output logic [19:0]      rep_key,
   input  logic [3:0]       rep_ack,
   input  logic [3:0]       rep_aborted,
+  input  logic [3:0]       rep_busy,
 
   // LOG
   input  logic             log_full,
@@ -51,6 +52,7 @@ module ppr_repair_scheduler (
     SCHEDULE_CHECK,
     SCHEDULE_LOG_WAIT,
     SCHEDULE_REPAIR,
+    SCHEDULE_WITHDRAW,
     SCHEDULE_LOG_PUSH,
     SCHEDULE_UPDATE,
     SCHEDULE_RELEASE,
@@ -74,6 +76,7 @@ module ppr_repair_scheduler (
   logic             repair_hard;
   logic             repair_aborted;
   logic             stop;
+  logic             withdraw;
 
   // ROUND ROBIN
   always_comb begin
@@ -104,6 +107,12 @@ module ppr_repair_scheduler (
   // A pass ends at the next safe point when repairs are disabled or a table
   // clear is waiting, so the clear runs between repairs.
   assign stop = !repair_enable || table_clear_request;
+
+  // A request that the channel has not started (rep_busy low) is withdrawn:
+  // a repair when the pass stops, a retest only for a table clear, since a
+  // retest is no repair and a later pass never retests a soft repair.
+  assign withdraw = !rep_ack[channel] && !rep_busy[channel]
+                    && (state == SCHEDULE_REPAIR ? stop : table_clear_request);
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -167,7 +176,10 @@ module ppr_repair_scheduler (
           end
         end
         SCHEDULE_REPAIR: begin
-          if (rep_ack[channel]) begin
+          if (withdraw) begin
+            rep_request <= '0;
+            state <= SCHEDULE_WITHDRAW;
+          end else if (rep_ack[channel]) begin
             rep_request <= '0;
             repair_aborted <= rep_aborted[channel];
             if (!rep_aborted[channel] && repair_hard) begin
@@ -177,6 +189,16 @@ module ppr_repair_scheduler (
               soft_repair_count <= soft_repair_count + 16'd1;
             end
             state <= SCHEDULE_LOG_PUSH;
+          end
+        end
+        // The channel samples the request in the cycle it is withdrawn, so a
+        // job that starts then shows as rep_busy now, runs to its end and is
+        // answered by a one-cycle rep_ack, which the wait state takes.
+        SCHEDULE_WITHDRAW: begin
+          if (rep_busy[channel]) begin
+            state <= rep_op == OPERATION_RETEST ? SCHEDULE_RETEST : SCHEDULE_REPAIR;
+          end else begin
+            state <= SCHEDULE_IDLE;
           end
         end
         SCHEDULE_LOG_PUSH: begin
@@ -204,7 +226,10 @@ module ppr_repair_scheduler (
           end
         end
         SCHEDULE_RETEST: begin
-          if (rep_ack[channel]) begin
+          if (withdraw) begin
+            rep_request <= '0;
+            state <= SCHEDULE_WITHDRAW;
+          end else if (rep_ack[channel]) begin
             rep_request <= '0;
             state <= SCHEDULE_RETEST_RELEASE;
           end
