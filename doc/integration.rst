@@ -9,17 +9,17 @@ test port and repairs failing rows. Inside it, the channel partition
 ``ppr_channel`` is hardened once and placed four times (``u_channel0`` to
 ``u_channel3``).
 
-Nothing is signed off. Measured figures come from runs ``route-5`` (partition)
-and ``route-7`` (top, on the views of ``route-5``) and stand in the tables with
-a run column, which newer runs replace. Figures marked est. are estimates.
+The measured figures of the latest build stand in the README's Targets table.
+A figure here that names a run comes from that run, and figures marked est. are
+estimates.
 
 Outline and pins
 ----------------
 
-Both outlines are derived from the synthesized areas at the starting
-utilization (54% in the partition, 50% at the top), so they change with the
-netlist. The top is three times as wide as tall, and the partition core 0.75 as
-tall as wide.
+Both outlines were derived from the synthesized areas at the RTL freeze, at
+a starting utilization of 54% in the partition and 50% at the top, and every
+build keeps them. The top is three times as wide as tall, and the partition
+core 0.75 as tall as wide.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -27,19 +27,15 @@ tall as wide.
    * - Figure
      - ``ppr_channel``
      - ``dampier_ppr``
-     - Run
+     - Source
    * - Die
      - 96.34 x 72.90 um
      - 489.46 x 163.08 um
-     - ``route-5``, ``route-6`` (kept by ``route-7``)
+     - the outline frozen with the RTL
    * - Die area limit
      - 7,023 um2
      - 79,822 um2
      - sign-off limits
-   * - Starting utilization
-     - 56.0%
-     - 50.7%
-     - ``route-5``, ``route-7``
    * - Core margin
      - 0.432 um in x, 0.54 um in y
      - 1.296 um
@@ -174,36 +170,9 @@ the merge buffer. The top has no register on ``clk_ch<c>``.
      -
 
 The constraints put no source latency on any port, so the edge at the port is
-time zero and the insertion below is the block's own. The flat figures are
-late arrivals at the registers of both levels, without OCV derates.
-
-.. list-table:: Measured insertion, flat (``route-7``)
-   :header-rows: 1
-
-   * - Clock
-     - SS min, mean, max
-     - SS skew
-     - FF mean
-     - FF skew
-     - State
-   * - ``clk_core``
-     - 449.9, 529.3, 646.9 ps
-     - 197.0 ps
-     - 309.1 ps
-     - 133.7 ps
-     - open
-   * - ``clk_ch<c>``
-     - 268.4 to 269.5, 279.3 to 280.5, 292.5 to 293.6 ps
-     - 24.0 to 24.1 ps
-     - 159.7 to 160.2 ps
-     - 17.2 ps
-     - met
-   * - ``clk_apb``
-     - 123.2, 131.3, 134.4 ps
-     - 11.2 ps
-     - 78.3 ps
-     - 12.9 ps
-     - no limit
+time zero and the limits above are the block's own insertion and skew. They
+are counted flat, as late arrivals at the registers of both levels without OCV
+derates, and the README's Targets table gives the latest build's figures.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -213,7 +182,7 @@ arrival of the port's clock at the block's own registers, within 47 ps of which
 the port registers are meant to sit. Every minimum is 0, so input data may
 change no earlier than the mean arrival, and the capturing register outside
 must be clocked no later than it. The chip therefore clocks the neighbouring
-logic at the block's mean arrival (above), not at the port's edge.
+logic at the block's mean arrival, not at the port's edge.
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -455,8 +424,9 @@ arrival.
      - ``clk_apb``
 
 Our scan shift simulation of the routed top, with the partition's netlist in
-each copy, shifts all ten chains (22,967 flops and 4 lockup latches in all,
-``route-7``). It is not a tester pattern run. For shift the tester drives:
+each copy, shifts all ten chains (the README's Targets table gives the flop
+count of the latest build). It is not a tester pattern run. For shift the
+tester drives:
 
 - ``test_mode`` and ``scan_en`` at 1, static.
 - ``scan_clk`` with a 10 ns period. The functional clock ports are unused.
@@ -517,7 +487,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
-from the level's routed and filled database. It has not run yet.
+from the level's routed and filled database and checks that every view is
+there. Its last recorded run, on the build of release 1.0, wrote every view of
+both levels (release-1.0 run record, Hand-off). No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +515,8 @@ from the level's routed and filled database. It has not run yet.
        ``func`` constraints without ``set_driving_cell``, which the model would
        otherwise count into every arc of the clock ports.
    * - Netlist
-     - The final netlist without taps, fill and decaps, once with ``VDD`` and
-       ``VSS`` pins on every cell and once without.
+     - The final netlist without taps, fill and decaps, and for LVS one with
+       them and with ``VDD`` and ``VSS`` pins on every cell.
    * - SPEF
      - One file per extraction corner (SS, FF). ASAP7 has one set of
        extraction rules, so the two files are the same extraction.
@@ -558,8 +530,7 @@ These figures rest on a typical-only model or on an abstract:
 
 - Every SRAM and register-file arc at SS and FF (est.). The macros have one
   typical Liberty view for every corner, which the constraints derate by 10%
-  instead of 5%. The top's hold miss at FF into lane 1's fail-row SRAM write
-  enable is such a check.
+  instead of 5%.
 - The macros' power and the IR drop around them (est.). The register files
   count their typical Liberty power, and the top's SRAMs that power plus the
   limits' 3.0 and 2.0 mW.
@@ -577,23 +548,8 @@ These figures rest on a typical-only model or on an abstract:
 Open items
 ----------
 
-- Neither level is signed off. The latest build, ``route-12``
-  (``runs/route-12.rst``), meets setup and hold at both levels in sign-off
-  and in flat timing; the top's scan-enable trees miss the slew limit at SS
-  on 69 pins (up to 175.1 ps), since no repair after placement touched them
-  under the functional case analysis, and its shift constraints timed the
-  read taps for setup with hold cut. Both are fixed in the flow and the
-  constraints after that build and not yet built.
-- ``clk_core`` skew at SS, flat: 106.3 ps against 100 ps (``route-12``),
-  between the top's host port registers and the partitions' scan lockup
-  latches at their falling edge; the flops alone span 83.5 ps. The
-  insertion (538.4 ps) and the skew at FF (53.5 ps) meet their limits.
-- IR drop: the top's sign-off reads 0.48% (VDD) and 0.50% (VSS) in
-  ``route-12`` (release 1.0: 0.50% and 0.48%), with the
-  partitions drawing only what their timing views state. The partition's
-  power and IR checks of the sign-off command refuse the locked
-  ``macro_mw`` of 0.0, and the own stand-in reads 0.813% and 1.025% at twice
-  the workload's power.
+- Neither level is signed off. The README states the status of the latest
+  build and lists the checks that stay open on it (Closed and open).
 - The length and the number of inversions of each scan chain are in no run
   record yet.
 - No capture mode (``test_mode`` at 1, ``scan_en`` at 0) is constrained or

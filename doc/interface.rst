@@ -265,10 +265,14 @@ request from the repair scheduler is pending or running. The sequence is:
    ``tREFI`` cycles. The BIST sequencer and the PPR sequencer use the bus
    between refreshes. The owner changes only at command boundaries, and an
    owner releases the bus only once its last command has finished: the keeper
-   ``tRFC`` after its REFA, the BIST ``tRP`` after its PRE, the PPR sequencer
-   ``tMOD`` after its last MRS. The keeper takes the bus only when every bank is
-   precharged. A PPR sequence is never interrupted, so a refresh that falls due
-   during one is issued right after it.
+   ``tRFC`` after its REFA, the BIST ``tRP`` after its PRE and ``RL + 2`` after
+   its last RD, whichever is later, and the PPR sequencer ``tMOD`` after its
+   last MRS. The keeper takes the bus only when every bank is precharged, and a
+   PPR sequence is never interrupted. Refreshes that fall due while one owner
+   holds the bus are issued as one REFA after the hold, and the interval keeps
+   its grid from the first REFA, so a hold longer than ``tREFI`` loses
+   refreshes. A BIST row holds the bus from its ACT to its PRE with at most 32
+   reads in flight, so the tap's latency must keep a row within ``tREFI``.
 6. Late host words. Any host row word other than RNOP, or column word other
    than CNOP, that reaches the channel after closure and before hand-back, or
    in the three cycles after ``CH_STATUS.FENCE_READY`` falls, is not
@@ -279,13 +283,21 @@ request from the repair scheduler is pending or running. The sequence is:
    ``fence_ready[c]`` was high, including when a new fence's grace window
    starts in them.
 7. Hand-back. When no request remains and the owner has finished, the keeper
-   stops. Once every command on the bus has finished (``tRFC`` after the last
-   REFA, ``tMOD`` after the last MRS, ``tRP`` after the last PRE), the channel
-   issues a PREA and waits ``tRP``. Only then do ``CH_STATUS.FENCE_READY`` and
-   one cycle later ``fence_ready[c]`` fall. Every bank is precharged and idle, no refresh is running and no mode
-   register is in PPR mode when ``fence_ready[c]`` falls, so the controller may
-   issue an ACT in the next cycle. The controller must resume refresh itself
-   within ``tREFI`` of the fall.
+   stops, though a refresh already due may still be issued first. Once every
+   command on the bus has finished (``tRFC`` after the last REFA, ``tMOD``
+   after the last MRS, ``tRP`` after the last PRE), the channel issues a PREA.
+   ``CH_STATUS.FENCE_READY`` falls exactly ``tRP`` after it and
+   ``fence_ready[c]`` one cycle later. Every bank is precharged and idle, no
+   refresh is running and no mode register is in PPR mode when
+   ``fence_ready[c]`` falls, so the controller may issue an ACT in the next
+   cycle. The controller must resume refresh itself within ``tREFI`` of the
+   fall.
+
+Each wait of the fence, the recovery after a core reset and the PPR sequence is
+a minimum. A command that waits only for the end of a wait follows within three
+cycles of it, or four for the MRS that opens a PPR sequence. The hand-back PREA
+comes five cycles after the last request ends, or within three cycles of the
+end of the last command if that is later.
 
 While a fence is closed, ``dfi_ch<c>_*`` carries only the keeper's, the BIST's
 and the PPR sequencer's words, and RNOP and CNOP otherwise.
@@ -366,11 +378,13 @@ still produce, so compare never has to stall the tap. Each read entry holds the
 row key, column, polarity, background, seed and two flags: last read of its row
 in this element, and retest.
 
-Compare. Every burst on the tap while a test or retest is running is compared
-with its expected data. A burst with no outstanding read sets
-``CH_STATUS.TAP_UNEXPECTED`` and is dropped. The failing-DQ mask of a burst has
-bit ``dq`` set when any beat of that DQ differs, and its fail count is the number
-of differing bits.
+Compare. Every burst on the tap while the fence of a running test or retest
+is owned (``CH_STATUS.OWNED``) is compared with its expected data. A burst with
+no outstanding read sets ``CH_STATUS.TAP_UNEXPECTED`` and is dropped. Bursts at
+other times are ignored, so the PHY must return the burst of a host read
+within ``RL + 2 + tRP`` cycles of its RD at ``dfi_ch<c>_col``. The failing-DQ
+mask of a burst has bit ``dq`` set when any beat of that DQ differs, and its
+fail count is the number of differing bits.
 
 Merge. The merge buffer holds up to ``MERGE_DEPTH`` rows (20 in this build). A
 burst with no failing bit changes nothing except that the last read of a row
@@ -500,13 +514,23 @@ clearing ``REPAIR_ENABLE`` or by ``TABLE_CLEAR``, and its entry stays pending.
 repair at a time, so a repair that waits for its channel's test holds off the
 other channels' repairs too. ``TABLE_CLEAR`` written while a repair runs
 takes effect when that repair has ended, and the scheduler then starts afresh.
+Clearing ``REPAIR_ENABLE`` ends the pass once a running repair and its retest
+have ended. The pass is not resumed, and the next starts at set 0 of the next
+channel in round-robin order.
 
 A PPR sequence on the bus is: MRS to mode register 12 with value 1 (soft) or
 2 (hard), wait ``tMOD``, ACT to the row, wait ``tPGM_SOFT`` cycles or
-``4096 * tPGM_HARD`` cycles, PRE of the bank, wait ``tRP``, MRS to mode register
-12 with value 0, wait ``tMOD``. If ``rst_ch<c>_n`` or ``rst_core_n`` cuts a
-repair short, the log entry has the aborted bit, the entry returns to failing
-with ``pending`` clear and the spare stays taken.
+``4096 * tPGM_HARD`` cycles and at least ``tRAS``, PRE of the bank, wait
+``tRP``, MRS to mode register 12 with value 0, wait ``tMOD``.
+
+If ``rst_ch<c>_n`` cuts a repair short, the log entry has the aborted bit, the
+entry returns to failing with ``pending`` clear and the spare stays taken. A
+cut repair skips the rest of its programming wait, keeping ``tRAS`` after its
+ACT, and ends with PRE, ``tRP``, MRS 12 = 0 and ``tMOD``. A repair cut before
+its ACT issues no ACT. Its first MRS and ``tMOD`` still run, even when the cut
+came before them, and MRS 12 = 0 and ``tMOD`` follow. A cut retest leaves its
+entry soft repaired, unless a retest record applied before the cut made it
+pending for a hard repair.
 
 .. list-table:: Repair log entry, 32 bits
    :header-rows: 1
@@ -522,10 +546,10 @@ with ``pending`` clear and the spare stays taken.
    * - ``[23]``
      - aborted
    * - ``[31:24]``
-     - sequence number, counting repairs since the last log clear
+     - sequence number, the entry's index since the last log clear, from 0
 
 The log has 256 entries. When it holds 256, ``STATUS.LOG_FULL`` is 1 and the
-scheduler waits. Writing ``CONTROL.LOG_CLEAR`` empties the log and lets it go on.
+scheduler waits until ``CONTROL.LOG_CLEAR`` empties it.
 No repair is ever performed without its log entry.
 
 Regional clocks
@@ -533,7 +557,8 @@ Regional clocks
 
 Each region is clocked while its work is requested, and otherwise by the
 two-threshold rule of "Fast Adaptive Speed Scaling Mechanism and Implementation
-on NetFPGA Platform", section 2.2, applied to its input queue.
+on NetFPGA Platform", section 2.2, with inclusive thresholds, applied to its
+input queue.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +645,8 @@ Resets
   in any of its cycles leaves channel c unfenced: ``fence_ready[c]`` is low at
   release and no recovery sequence is issued, because the DRAM behind the
   channel is taken to be initialised again.
+- The drain timer has no reset, so the first drain after power-up may last
+  until 1,025 ``clk_core`` cycles into the power-up reset.
 
 ``rst_ch<c>_n`` alone:
 
@@ -634,6 +661,9 @@ Resets
   and after the reset both FIFOs hold nothing from before it, so the next test
   gives exactly its own records.
 - The tap is ignored until both sides are out of reset.
+- A test started while ``rst_ch<c>_n`` is asserted runs once the channel side
+  is out of reset. One started in the two or three cycles the reset takes to
+  cross is aborted like a running test.
 - Other channels and the host path are not affected.
 
 ``rst_apb_n`` alone:
@@ -651,7 +681,8 @@ APB and registers
 APB transfers take at least six ``clk_apb`` cycles, because each crosses to
 ``clk_core`` and back. Addresses not listed read 0 and answer with
 ``apb_pslverr`` high, and writes to them are ignored. Read-only fields ignore
-writes. Fields marked W1 read 0 and act when 1 is written.
+writes. Fields marked W1 read 0 and act when 1 is written. RW fields without a
+value in parentheses reset to 0, and bits not listed read 0.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -664,7 +695,8 @@ writes. Fields marked W1 read 0 and act when 1 is written.
      - RO ``0x5050_5201``
    * - ``0x004``
      - CONTROL
-     - ``[0]`` REPAIR_ENABLE (RW, 0). ``[1]`` LOG_CLEAR (W1). ``[2]`` TABLE_CLEAR
+     - ``[0]`` REPAIR_ENABLE (RW, 0). ``[1]`` LOG_CLEAR (W1: empties the log,
+       writes still queued included). ``[2]`` TABLE_CLEAR
        (W1: clears the four tables and the spare counts, about 70 cycles)
    * - ``0x008``
      - STATUS
@@ -679,7 +711,8 @@ writes. Fields marked W1 read 0 and act when 1 is written.
      - RW. ``[2:0]`` LOW (0). ``[10:8]`` HIGH (1), clamped as above
    * - ``0x014``
      - LOG_COUNT
-     - RO. ``[8:0]`` entries written since the last clear, 0 to 256
+     - RO. ``[8:0]`` repairs logged since the last clear, writes still in the
+       log write queue included, 0 to 256
    * - ``0x018``
      - LOG_INDEX
      - RW. ``[7:0]`` entry that LOG_DATA returns
@@ -702,7 +735,8 @@ writes. Fields marked W1 read 0 and act when 1 is written.
        saturating at 255; cleared by TABLE_CLEAR
    * - ``0x030``
      - REPAIR_COUNT
-     - RO. ``[15:0]`` soft repairs, ``[31:16]`` hard repairs since reset
+     - RO. ``[15:0]`` soft repairs, ``[31:16]`` hard repairs since reset. A
+       repair cut short is not counted
    * - ``0x034``
      - GATE_STATUS
      - RO. Enables in this cycle: ``[3:0]`` ``gate_test<c>``, ``[4]``
@@ -731,7 +765,8 @@ partition over its configuration bus. Offsets:
      - CH_STATUS
      - RO. ``[0]`` FENCE_READY. ``[1]`` OWNED. ``[2]`` TEST_BUSY. ``[3]``
        TEST_DONE. ``[4]`` TEST_ABORTED. ``[5]`` LATE_COMMAND. ``[6]``
-       TAP_UNEXPECTED. ``[7]`` PPR_BUSY
+       TAP_UNEXPECTED. ``[7]`` PPR_BUSY (a repair or retest request of the
+       scheduler is pending or running on the channel)
    * - ``0x08``
      - CH_LATE_COUNT
      - RO. ``[15:0]`` late host commands, saturating
@@ -779,8 +814,11 @@ partition over its configuration bus. Offsets:
        ``[0]`` 1 write, 0 read; ``[1]`` polarity
 
 A range with its last value below its first is empty, and a test over it ends
-at once with no command. Register values that the test logic uses are taken at
-START, or when a retest starts, and held until the test or retest ends.
+at once with no command. Register values that the test logic uses are taken
+when the test or retest starts and held until it ends. A test starts when
+START is written, or later if it waits for a retest, a PPR sequence or a
+channel reset. A write in the cycle in which a test or retest starts may or may
+not reach it.
 
 Partition ports
 ---------------
@@ -836,7 +874,8 @@ Partition ports
      - out
      - 1, 32
      - ``clk_core``
-     - answer, exactly two cycles after ``cfg_valid``
+     - answer, exactly two cycles after ``cfg_valid``. A write takes effect
+       in the cycle of its ``cfg_ack``
    * - ``rec_valid``, ``rec_data``
      - out
      - 1, 64
@@ -884,3 +923,7 @@ Partition ports
      - ``clk_core``
      - register output, the core-side request of the ``clk_ch`` root gate, for
        ``GATE_STATUS``
+
+``cfg_valid`` sampled at the first two rising edges of ``clk_core`` after
+``rst_core_n`` rises at the pin is ignored, and at the third it may be. The top
+sends no request that early.

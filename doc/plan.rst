@@ -29,7 +29,7 @@ top        ``dampier_ppr``                    27,101 own           4 ``fakeram7_
 
 That makes 13 macros. The partition is hardened once and placed four times in
 one orientation (R0). It is instantiated without parameter overrides, so its one
-size parameter, ``MERGE_DEPTH``, is set by its default (16, accepted 8 to 24).
+size parameter, ``MERGE_DEPTH``, is set by its default (20, accepted 8 to 24).
 
 Pipeline
 --------
@@ -120,10 +120,11 @@ The command path, the register file, the host and fence registers and the
 return bus stay ungated. A region runs whenever its work is requested, such as
 a test or repair in progress or a producer waiting for room. Otherwise it
 follows the two-threshold rule of "Fast Adaptive Speed Scaling Mechanism and
-Implementation on NetFPGA Platform", section 2.2, with stopped and running in
-place of its two frequencies. While the producer is active, the region starts
-when its queue reaches the high threshold and stops when the queue falls to
-the low one. Once the producer is done, the queue drains to empty first.
+Implementation on NetFPGA Platform", section 2.2, with inclusive thresholds
+and with stopped and running in place of its two frequencies. While the
+producer is active, the region starts when its queue reaches the high
+threshold and stops when the queue falls to the low one. Once the producer is
+done, the queue drains to empty first.
 
 Queue counters, hysteresis state and the core-side FIFO pointers run on
 ungated clocks. The ``clk_ch`` root gate's enable enters ungated ``clk_ch``
