@@ -1676,6 +1676,69 @@ module dampier_ppr_tb;
     check_log("TABLE_CLEAR during a hard repair");
     check_set(1, 3, "TABLE_CLEAR during a hard repair");
     check_counters("TABLE_CLEAR during a hard repair");
+
+    // Repairs that wait for a test of their channel, withdrawn by clearing REPAIR_ENABLE, then run
+    program_spares(1, 1);
+    clear_table();
+    pending_before_test(key_of(0, 2, 1), key_of(0, 3, 2), "before REPAIR_ENABLE is cleared");
+    withdrawn_repairs(1'b0, "repairs withdrawn by clearing REPAIR_ENABLE");
+    set_repairs(1'b1);
+    core_wait(1000);
+    wait_repairs(40000);
+    set_repairs(1'b0);
+    check_log("repairs after REPAIR_ENABLE is set again");
+    check_table(0, "repairs after REPAIR_ENABLE is set again");
+
+    // Withdrawn by TABLE_CLEAR instead
+    clear_table();
+    pending_before_test(key_of(0, 2, 3), key_of(0, 3, 0), "before TABLE_CLEAR");
+    withdrawn_repairs(1'b1, "repairs withdrawn by TABLE_CLEAR");
+    set_repairs(1'b0);
+    check_set(0, 3, "repairs withdrawn by TABLE_CLEAR");
+    check_set(0, 0, "repairs withdrawn by TABLE_CLEAR");
+    check_counters("repairs withdrawn by TABLE_CLEAR");
+  endtask
+
+  // A short channel 0 test leaves two entries pending while repairs are disabled.
+  task automatic pending_before_test(logic [19:0] first, logic [19:0] second, string what);
+    fault_row(0, first, 2, 3, 1'b1);
+    fault_row(0, second, 1, 3, 1'b1);
+    program_range(0, 0, 0, 2, 3, 0, 3, 3);
+    run_tests(4'b0001, 20000);
+    check_table(0, {"two entries pending ", what});
+  endtask
+
+  // Repairs are enabled while a channel 0 test of about 2,000 cycles runs, so the first repair waits for it.
+  // Clearing REPAIR_ENABLE or writing TABLE_CLEAR some 500 cycles later withdraws it, and no PPR follows the
+  // test.
+  task automatic withdrawn_repairs(bit table_clear, string what);
+    logic [31:0] status;
+    logic [3:0] aborted;
+    int started;
+    program_range(0, 0, 0, 4, 4, 0, 2, 63);
+    started = ppr_started[0];
+    start_test(0);
+    wait_owned(0, 3000);
+    set_repairs(1'b1);
+    expect_register(REG_STATUS, 32'h40, 32'h40, {what, ", REPAIR_BUSY while the repair waits"});
+    core_wait(400);
+    if (table_clear) begin
+      clear_table();
+      expect_register(REG_STATUS, '0, 32'(1) << STATUS_TABLE_BUSY, {what, ", TABLE_BUSY after the clear"});
+    end else
+      set_repairs(1'b0);
+    read_channel(0, CH_STATUS, status);
+    if (!status[CHS_TEST_BUSY])
+      fail($sformatf("bench: %s, the channel 0 test ended before the repair was withdrawn", what));
+    wait_tests(4'b0001, 40000, aborted);
+    if (aborted != 0)
+      fail($sformatf("%s: channel 0 test aborted", what));
+    wait_handback(0, 4000);
+    core_wait(200);
+    if (ppr_started[0] != started)
+      fail($sformatf("%s: channel 0 ran %0d PPR sequences after its test", what, ppr_started[0] - started));
+    expect_register(REG_STATUS, '0, 32'h40, {what, ", REPAIR_BUSY after the test"});
+    check_table(0, what);
   endtask
 
   // RUN: RESET_CORE
@@ -1974,6 +2037,7 @@ module dampier_ppr_tb;
     bit error;
     bit dropped;
     logic [3:0] values [8];
+    int rows;
     timing = ppr_model::short_timing();
     program_timing(0, timing);
     program_march(0, up1(OP_W0), up2(OP_R0, OP_W1), down1(OP_R1));
@@ -2053,6 +2117,76 @@ module dampier_ppr_tb;
     expect_register(channel_address(0, CH_TIMING0), ppr_model::timing_word(0, timing), '1, "CH_TIMING0 after APB resets");
     expect_register(channel_address(0, CH_RANGE_ROW), channel_shadow[0][CH_RANGE_ROW >> 2], '1,
                     "CH_RANGE_ROW after APB resets");
+
+    // TABLE_LOW reads held by records, cut by the APB reset
+    rows = 40;
+    timing.trcd = 1;
+    timing.trp = 1;
+    timing.tras = 1;
+    program_timing(0, timing);
+    program_threshold(0, 0, 32);
+    program_range(0, 0, 0, 2, 2, 0, rows - 1, 0);
+    program_pattern(0, 0, 8'h00);
+    program_march(0, up1(OP_W0), up1(OP_R0));
+    for (int row = 0; row < rows; row++)
+      ppr_bench::inject_stuck_dq(0, key_of(0, 2, row), 0, 0, row % 32, 1'b1, 1'b1);
+    write_register(REG_TABLE_INDEX, '0);
+    held_read_cut(1'b1, 4'h9, 22700);
+    held_read_cut(1'b0, 4'h0, 22700);
+    held_read_cut(1'b1, 4'h6, 27700);
+    held_read_cut(1'b0, 4'h0, 27700);
+    for (int set = 0; set < rows; set += 13)
+      check_set(0, set, "tests past held reads cut by APB resets");
+    check_counters("tests past held reads cut by APB resets");
+  endtask
+
+  // Records go first in the analysis lane, so a TABLE_LOW read of channel 0 that arrives while the record
+  // FIFO holds 28 records, one per row of the running test, waits some 80 cycles until the lane has applied
+  // them and those that follow. The APB reset cuts the read cut_ps after its setup edge, 22 to 30 clk_core
+  // cycles, so its access goes on in the core past the release and the setup of the next transfer.
+  task automatic held_read_cut(bit write, logic [3:0] spares, int cut_ps);
+    logic [31:0] data;
+    bit error;
+    bit dropped;
+    logic [3:0] aborted;
+    ppr_model::commit(0);
+    start_test(0);
+    while (pending_records[0].size() < 28)
+      @(posedge clk_core);
+    fork
+      apb_access(1'b0, REG_TABLE_LOW, '0, data, error, dropped);
+      begin
+        @(posedge clk_apb);
+        #(cut_ps * 1ps);
+        rst_apb_n = 1'b0;
+        #40ns;
+        rst_apb_n = 1'b1;
+      end
+    join
+    if (!dropped)
+      fail("bench: the held TABLE_LOW read was answered before the APB reset");
+
+    // First transfer after the release, set up at the first clk_apb edge
+    if (write)
+      apb_access(1'b1, REG_SPARES, {28'b0, spares}, data, error, dropped);
+    else
+      apb_access(1'b0, REG_ID, '0, data, error, dropped);
+    if (dropped || apb.transfer_cycles < 6)
+      fail($sformatf("%s after an APB reset that cut a held read: answered after %0d clk_apb cycles, expected 6 or more",
+                     write ? "SPARES write" : "ID read", apb.transfer_cycles));
+    if (write) begin
+      if (!error)
+        ppr_model::shadow_write(REG_SPARES, {28'b0, spares});
+      expect_register(REG_SPARES, top_shadow[REG_SPARES >> 2], '1,
+                      $sformatf("SPARES after a write %s pslverr that followed a cut held read",
+                                error ? "with" : "without"));
+    end else if (error || data != ID_VALUE)
+      fail($sformatf("ID read after an APB reset that cut a held read: %08h with pslverr %0b, expected %08h", data,
+                     error, ID_VALUE));
+
+    wait_tests(4'b0001, 20000, aborted);
+    if (aborted != 0)
+      fail("channel 0 test aborted by an APB reset");
   endtask
 
   // RUN: LIMITS

@@ -14,6 +14,7 @@ module ppr_apb_master (
   import ppr_model_pkg::*;
 
   int timeout_cycles = 3000;
+  int transfer_cycles = 0;  // clk_apb cycles from setup to the end of the last transfer that got pready
 
   initial begin
     apb_psel = 1'b0;
@@ -48,6 +49,7 @@ module ppr_apb_master (
       if (apb_pready) begin
         read_data = apb_prdata;
         error = apb_pslverr;
+        transfer_cycles = waited + 2;
         break;
       end
       waited++;
