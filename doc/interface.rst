@@ -508,12 +508,13 @@ is pending:
 
 The order of repairs across channels is free. Within a channel they follow
 ascending set and way in each pass. A repair runs from the first command of
-its PPR sequence; one that still waits for its channel's test is withdrawn by
-clearing ``REPAIR_ENABLE`` or by ``TABLE_CLEAR``, and its entry stays pending.
-``TABLE_CLEAR`` also withdraws a retest that waits. The scheduler runs one
-repair at a time, so a repair that waits for its channel's test holds off the
-other channels' repairs too. ``TABLE_CLEAR`` written while a repair runs
-takes effect when that repair has ended, and the scheduler then starts afresh.
+its PPR sequence. One that still waits for its channel's test or fence is
+withdrawn by clearing ``REPAIR_ENABLE`` or by ``TABLE_CLEAR``, and its entry
+stays pending. ``TABLE_CLEAR`` also withdraws a retest that waits for its
+channel's test. The scheduler runs one repair at a time, so a repair that
+waits for its channel's test holds off the other channels' repairs too.
+``TABLE_CLEAR`` written while a repair runs takes effect when that repair has
+ended, and the scheduler then starts afresh.
 Clearing ``REPAIR_ENABLE`` ends the pass once a running repair and its retest
 have ended. The pass is not resumed, and the next starts at set 0 of the next
 channel in round-robin order.
@@ -904,9 +905,10 @@ Partition ports
      - out
      - 1
      - ``clk_core``
-     - register output, high from the cycle after the requested operation
-       starts until ``rep_ack`` rises; an operation that starts in the cycle
-       its request is withdrawn runs to its end and is answered
+     - register output, high from the cycle after a retest job or a PPR
+       sequence starts until ``rep_ack`` rises. A request withdrawn while it
+       is low ends without an answer, and an operation that starts in the
+       cycle of the withdrawal runs to its end and is answered
    * - ``test_clock_request``
      - out
      - 1

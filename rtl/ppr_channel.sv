@@ -202,6 +202,7 @@ module ppr_channel #(
   // JOBS
   logic       fence_request;
   logic       ppr_run;
+  logic       ppr_start;
   logic       ppr_hard;
   logic       ppr_abort;
   logic       ppr_done;
@@ -246,6 +247,7 @@ module ppr_channel #(
     .fence_request        (fence_request),
     .owned                (owned),
     .ppr_run              (ppr_run),
+    .ppr_start            (ppr_start),
     .ppr_hard             (ppr_hard),
     .ppr_abort            (ppr_abort),
     .ppr_done             (ppr_done),
@@ -302,6 +304,8 @@ module ppr_channel #(
     .bist_boundary  (bist_boundary),
     .bist_grant     (bus_grant),
     .ppr_run        (ppr_run),
+    .ppr_request    (rep_request),
+    .ppr_start      (ppr_start),
     .ppr_hard       (ppr_hard),
     .ppr_key        (rep_key),
     .ppr_abort      (ppr_abort),

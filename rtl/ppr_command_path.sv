@@ -42,6 +42,8 @@ module ppr_command_path (
 
   // PPR SEQUENCE
   input  logic        ppr_run,
+  input  logic        ppr_request,        // rep_request, still held
+  output logic        ppr_start,
   input  logic        ppr_hard,
   input  logic [19:0] ppr_key,
   input  logic        ppr_abort,
@@ -419,7 +421,7 @@ module ppr_command_path (
           load_wait = 1'b1;
           wait_load = {6'd0, trfc};
           state_next = REFRESH;
-        end else if (ppr_run && !ppr_done && !refresh_due && bist_boundary && bus_quiet) begin
+        end else if (ppr_run && ppr_request && !ppr_done && !refresh_due && bist_boundary && bus_quiet) begin
           state_next = PPR_ENTRY;
         end else if (!request_delayed && !ppr_run && bist_boundary) begin
           keeper_stop = 1'b1;
@@ -555,6 +557,10 @@ module ppr_command_path (
       fence_ready <= state_next != IDLE;
     end
   end
+
+  // A sequence starts only in a cycle in which its request is still held, so
+  // the job control can tell a withdrawn request from a started one.
+  assign ppr_start = state == OWNED && state_next == PPR_ENTRY;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -36,6 +36,7 @@ module ppr_job_control (
   output logic        fence_request,
   input  logic        owned,
   output logic        ppr_run,
+  input  logic        ppr_start,
   output logic        ppr_hard,
   output logic        ppr_abort,
   input  logic        ppr_done,
@@ -78,6 +79,8 @@ module ppr_job_control (
   logic       end_retest_job;
   logic       end_ppr_job;
   logic       end_empty_test;
+  logic       ppr_sequence;
+  logic       withdraw_ppr;
 
   // START
   // An empty range or a disabled first element ends the test at once, and it
@@ -127,18 +130,29 @@ module ppr_job_control (
   assign end_ppr_job = job_ppr & ppr_done;
   assign end_empty_test = test_busy & test_empty_held;
 
+  // A repair job whose PPR sequence has not started ends without an answer
+  // when its request falls.
+  assign withdraw_ppr = job_ppr & ~rep_request & ~ppr_sequence;
+
   // JOBS
-  // rep_busy is a register copy of job_retest | job_ppr: high from the
-  // cycle after a repair or retest job starts until the cycle its rep_ack
-  // rises, so the scheduler knows whether a request it withdraws has started.
+  // rep_busy rises in the cycle after a retest job or a PPR sequence starts
+  // and falls as rep_ack rises, so the scheduler knows whether a request
+  // that it withdraws has started.
   always_ff @(posedge clk) begin
     if (reset) begin
       job_test <= 1'b0;
       job_retest <= 1'b0;
       job_ppr <= 1'b0;
+      ppr_sequence <= 1'b0;
       rep_busy <= 1'b0;
     end else begin
-      rep_busy <= start_retest_job | start_ppr_job | (job_retest & ~end_retest_job) | (job_ppr & ~end_ppr_job);
+      rep_busy <= start_retest_job | (job_retest & ~end_retest_job)
+                  | (job_ppr & ~end_ppr_job & (ppr_start | ppr_sequence));
+      if (start_ppr_job) begin
+        ppr_sequence <= 1'b0;
+      end else if (ppr_start) begin
+        ppr_sequence <= 1'b1;
+      end
       if (start_test_job) begin
         job_test <= 1'b1;
       end else if (end_test_job) begin
@@ -151,7 +165,7 @@ module ppr_job_control (
       end
       if (start_ppr_job) begin
         job_ppr <= 1'b1;
-      end else if (end_ppr_job) begin
+      end else if (end_ppr_job || withdraw_ppr) begin
         job_ppr <= 1'b0;
       end
     end
@@ -243,7 +257,7 @@ module ppr_job_control (
       bist_retest <= job_retest;
       bist_stop <= job_test ? test_abort_flag : rep_abort_flag;
       bist_stop_now <= job_test ? test_reset_flag : rep_abort_flag;
-      ppr_run <= job_ppr & ~end_ppr_job;
+      ppr_run <= job_ppr & ~end_ppr_job & ~withdraw_ppr;
       ppr_abort <= rep_abort_flag;
       ppr_busy <= (rep_request & ~rep_ack) | job_retest | job_ppr;
       armed <= bist_job & owned & ~bist_stop_now;
