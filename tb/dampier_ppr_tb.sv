@@ -1697,6 +1697,30 @@ module dampier_ppr_tb;
     check_set(0, 3, "repairs withdrawn by TABLE_CLEAR");
     check_set(0, 0, "repairs withdrawn by TABLE_CLEAR");
     check_counters("repairs withdrawn by TABLE_CLEAR");
+
+    // Repairs that wait for the fence of their channel, withdrawn by clearing REPAIR_ENABLE, then run
+    timing.wl = 4;
+    timing.grace = 255;
+    program_timing(0, timing);
+
+    // The two rows of the TABLE_CLEAR check above still fail, so the test finds them again.
+    pending_before_test(key_of(0, 2, 3), key_of(0, 3, 0), "before REPAIR_ENABLE is cleared in the grace window");
+    fence_withdrawn_repairs(1'b0, "repairs withdrawn in the grace window by clearing REPAIR_ENABLE");
+    set_repairs(1'b1);
+    core_wait(1000);
+    wait_repairs(40000);
+    set_repairs(1'b0);
+    check_log("repairs after the withdrawal in the grace window");
+    check_table(0, "repairs after the withdrawal in the grace window");
+
+    // Withdrawn in the grace window by TABLE_CLEAR instead
+    clear_table();
+    pending_before_test(key_of(0, 2, 0), key_of(0, 3, 1), "before TABLE_CLEAR in the grace window");
+    fence_withdrawn_repairs(1'b1, "repairs withdrawn in the grace window by TABLE_CLEAR");
+    set_repairs(1'b0);
+    check_set(0, 0, "repairs withdrawn in the grace window by TABLE_CLEAR");
+    check_set(0, 1, "repairs withdrawn in the grace window by TABLE_CLEAR");
+    check_counters("repairs withdrawn in the grace window by TABLE_CLEAR");
   endtask
 
   // A short channel 0 test leaves two entries pending while repairs are disabled.
@@ -1738,6 +1762,43 @@ module dampier_ppr_tb;
     if (ppr_started[0] != started)
       fail($sformatf("%s: channel 0 ran %0d PPR sequences after its test", what, ppr_started[0] - started));
     expect_register(REG_STATUS, '0, 32'h40, {what, ", REPAIR_BUSY after the test"});
+    check_table(0, what);
+  endtask
+
+  // Repairs are enabled with no test running and a grace window of 255 cycles on channel 0, so the first repair
+  // waits for its fence. Clearing REPAIR_ENABLE or writing TABLE_CLEAR in the next transfer withdraws it before
+  // the fence is owned, and the channel hands the fence back with no PPR.
+  task automatic fence_withdrawn_repairs(bit table_clear, string what);
+    int started;
+    longint rise;
+    realtime fall;
+    started = ppr_started[0];
+    rise = fence_rise_index[0];
+    fall = fence_fall_time[0];
+
+    // No request holds the fence once it is owned, so the channel may hand it back with no refresh.
+    refresh_skip_allowed[0] = 1'b1;
+    set_repairs(1'b1);
+    if (table_clear)
+      write_register(REG_CONTROL, {29'b0, 1'b1, 1'b0, 1'b1});
+    else
+      set_repairs(1'b0);
+    if (fence_rise_index[0] == rise)
+      fail($sformatf("bench: %s, channel 0 was not fenced before the repair was withdrawn", what));
+    else if (fence_fall_time[0] != fall || ppr_started[0] != started ||
+             sample_index[0] >= fence_rise_index[0] + ppr_model::register_timing(0).grace)
+      fail($sformatf("bench: %s, the repair was withdrawn after the grace window of its fence", what));
+
+    if (table_clear) begin
+      core_wait(100);
+      expect_register(REG_STATUS, '0, 32'(1) << STATUS_TABLE_BUSY, {what, ", TABLE_BUSY after the clear"});
+    end
+    wait_handback(0, 2000);
+    refresh_skip_allowed[0] = 1'b0;
+    core_wait(200);
+    if (ppr_started[0] != started)
+      fail($sformatf("%s: channel 0 ran %0d PPR sequences", what, ppr_started[0] - started));
+    expect_register(REG_STATUS, '0, 32'h40, {what, ", REPAIR_BUSY after the hand-back"});
     check_table(0, what);
   endtask
 

@@ -21,6 +21,7 @@ package ppr_bench_pkg;
   script_t host_fence_script [CHANNELS][$];  // offsets from the next fence_ready rise
   bit host_writes_only [CHANNELS];
   bit cancel_allowed [CHANNELS];  // a fence may end before it closes
+  bit refresh_skip_allowed [CHANNELS];  // a fence that no request holds once owned may hand back with no REFA
   bit tap_inject [CHANNELS];  // one burst that no RD asked for
   int tap_hold [CHANNELS];  // clk_ch cycles a block burst waits before a back-to-back release
 
@@ -141,6 +142,7 @@ package ppr_bench_pkg;
         host_refresh_period[channel] = 1000;
         host_writes_only[channel] = 1'b0;
         cancel_allowed[channel] = 1'b0;
+        refresh_skip_allowed[channel] = 1'b0;
       tap_inject[channel] = 1'b0;
         tap_hold[channel] = 0;
         sample_index[channel] = 0;

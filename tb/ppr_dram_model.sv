@@ -192,7 +192,8 @@ module ppr_dram_model #(
         end
       end
       FENCE_START: begin
-        check(is_refa, $sformatf("block issued %s before the first refresh of the fence", name));
+        check(is_refa || (is_prea && refresh_skip_allowed[CHANNEL]),
+              $sformatf("block issued %s before the first refresh of the fence", name));
         if (is_refa) begin
           check(now <= drain_prea + programmed.trp + 6, $sformatf("first REFA %0d cycles after the drain PREA", now - drain_prea));
           fence = FENCE_OWNED;
@@ -594,7 +595,8 @@ module ppr_dram_model #(
     timing_t dram;
     programmed = ppr_model::register_timing(CHANNEL);
     dram = physical[CHANNEL];
-    check(fence == FENCE_OWNED || fence == FENCE_RECOVERY,
+    check(fence == FENCE_OWNED || fence == FENCE_RECOVERY ||
+              (fence == FENCE_START && refresh_skip_allowed[CHANNEL] && last_block_prea > drain_prea),
           $sformatf("fence_ready fell before the fence was owned (state %0d)", fence));
     check(all_closed(), "fence_ready fell with a bank open");
     check(mode_ppr == 0, "fence_ready fell in PPR mode");

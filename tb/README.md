@@ -30,7 +30,7 @@ whose subject they share.
 | `idle` | host traffic only, no gate opens and no status changes |
 | `thresholds` | record FIFO and log queue thresholds, records held under the high threshold, row-fast order with more rows than the merge buffer holds |
 | `fence` | drain of host traffic, refresh while owned, grace window and late words |
-| `repair` | soft and hard repairs, retests, TABLE_CLEAR during a repair, repairs withdrawn while they wait for a test |
+| `repair` | soft and hard repairs, retests, TABLE_CLEAR during a repair, repairs withdrawn while they wait for a test or a fence |
 | `reset_core` | core resets unfenced and fenced, transfers held by the reset, channel registers after it |
 | `reset_ch` | channel resets during tests, with queued records and reads, during a PPR sequence, and of an idle channel against its test gate request |
 | `reset_apb` | APB resets that cut transfers, reads held by records and cut, and a transfer held across the release |
