@@ -283,7 +283,9 @@ request from the repair scheduler is pending or running. The sequence is:
    ``fence_ready[c]`` was high, including when a new fence's grace window
    starts in them.
 7. Hand-back. When no request remains and the owner has finished, the keeper
-   stops, though a refresh already due may still be issued first. Once every
+   stops, though a refresh already due may still be issued first. A fence
+   whose request has ended by the time it is owned is handed back at once,
+   and its first REFA may be left out. Once every
    command on the bus has finished (``tRFC`` after the last REFA, ``tMOD``
    after the last MRS, ``tRP`` after the last PRE), the channel issues a PREA.
    ``CH_STATUS.FENCE_READY`` falls exactly ``tRP`` after it and
