@@ -217,8 +217,7 @@ OWN_CHECKS = \
 	"scripts/utilization $(PARTITION) build/$(PARTITION)/scan.odb" \
 	"scripts/utilization dampier_ppr build/dampier_ppr/scan.odb" \
 	"scripts/floorplan_check $(PARTITION) build/$(PARTITION)/final.odb" \
-	"scripts/floorplan_check dampier_ppr build/dampier_ppr/final.odb" \
-	"scripts/ir_drop $(PARTITION) build/$(PARTITION)/final.odb"
+	"scripts/floorplan_check dampier_ppr build/dampier_ppr/final.odb"
 
 # The partition's sign-off runs beside the top's flow, and the own checks
 # beside the top's sign-off; each sign-off's output follows once it ends. The

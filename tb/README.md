@@ -61,7 +61,7 @@ checks below, the default draw on the current RTL catches 30 of 30 and 18 of
 | partition | `ppr_read_address_fifo.sv:104`, `push_counted` stuck at 0 for `core_count` | open, below |
 | partition | `ppr_sync.sv:13`, `stage_two` of the record FIFO's core status synchronizer stuck at 0 | equivalent, below |
 | partition | `ppr_record_fifo.sv:143`, `!pop` stuck at 1 in `spare_from_store` | equivalent, below |
-| partition | `ppr_job_control.sv:200`, `rep_request` stuck at 1 in the clear of `rep_aborted` | not visible at the top, below |
+| partition | `ppr_job_control.sv:220`, `rep_request` stuck at 1 in the clear of `rep_aborted` | not visible at the top, below |
 | partition | `ppr_channel_tap.sv:146`, `ch_reset` stuck at 0 for `busy` | equivalent, below |
 
 ### Log read of an entry being pushed
