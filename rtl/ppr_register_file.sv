@@ -183,13 +183,13 @@ module ppr_register_file (
           end else if (top_read && offset == OFFSET_LOG_DATA) begin
             access_state <= ACCESS_LOG;
           end else begin
-            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            access_state <= access_state_t'(answer ? ACCESS_RESPOND : ACCESS_IDLE);
             core_ack <= answer;
           end
         end
         ACCESS_CHANNEL: begin
           if (cfg_ack[channel]) begin
-            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            access_state <= access_state_t'(answer ? ACCESS_RESPOND : ACCESS_IDLE);
             core_ack <= answer;
           end
         end
@@ -200,7 +200,7 @@ module ppr_register_file (
           end
           if (table_read_request != '0 && table_read_ack[table_channel]) begin
             table_read_request <= '0;
-            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            access_state <= access_state_t'(answer ? ACCESS_RESPOND : ACCESS_IDLE);
             core_ack <= answer;
           end
         end
@@ -210,7 +210,7 @@ module ppr_register_file (
           end
           if (log_read_request && log_read_ack) begin
             log_read_request <= 1'b0;
-            access_state <= answer ? ACCESS_RESPOND : ACCESS_IDLE;
+            access_state <= access_state_t'(answer ? ACCESS_RESPOND : ACCESS_IDLE);
             core_ack <= answer;
           end
         end

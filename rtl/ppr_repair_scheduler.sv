@@ -196,7 +196,7 @@ module ppr_repair_scheduler (
         // answered by a one-cycle rep_ack, which the wait state takes.
         SCHEDULE_WITHDRAW: begin
           if (rep_busy[channel]) begin
-            state <= rep_op == OPERATION_RETEST ? SCHEDULE_RETEST : SCHEDULE_REPAIR;
+            state <= schedule_state_t'(rep_op == OPERATION_RETEST ? SCHEDULE_RETEST : SCHEDULE_REPAIR);
           end else begin
             state <= SCHEDULE_IDLE;
           end
