@@ -336,13 +336,10 @@ assume the chip's M8 grid crosses the M7 straps at the same pitch.
 
 The chip's 2% static drop is split between the levels, since their drops add.
 Sign-off feeds each net over the level's supply pins on their highest layer
-and loads it with the power at the bench's workload. That power is 25.4 mW in
-the partition, 13.5 mW of it the register files' Liberty power and 5.9 mW the
-clock tree (``route-5``), and 29.95 mW at the top (``route-18``). The top's
-figure is sign-off's. The partition's sign-off check stops on the locked
-``macro_mw`` of 0.0, so its figure is the project's stand-in,
-``scripts/ir_drop``, at a default activity that draws about twice the
-workload's power.
+and loads it with the power at the bench's workload. That power is 23.52 mW
+in the partition, 11.5 mW of it the two register files at their Liberty
+power, and 124.0 mW at the top, where each partition counts with its own
+sign-off run's 23.52 mW and draws it at its supply pins (``route-20``).
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -354,20 +351,21 @@ workload's power.
      - Run
    * - ``ppr_channel``
      - 0.8%, 5.6 mV
-     - sign-off (stopped): cells and register files at the workload, each
-       register file at its Liberty power with nothing added. Stand-in:
-       inputs at activity 0.1, register files at their Liberty power
-     - 0.514% on ``VDD``, 0.498% on ``VSS`` (stand-in), at the read-address
-       register file's pins
-     - ``route-18``
+     - cells at the workload, each register file at its Liberty power
+     - 0.54% on ``VDD``, 0.52% on ``VSS``, at the read-address register
+       file's supply pins
+     - ``route-20``
    * - ``dampier_ppr``
      - 1.2%, 8.4 mV
      - cells and SRAMs at the workload, each ``fakeram7_64x256`` with 3.0 mW
-       added and the ``fakeram7_256x32`` with 2.0 mW, each partition at what
-       its timing view states (the command's note)
-     - 0.489% on ``VDD``, 0.493% on ``VSS``, at ``clk_core`` leaf buffers by
-       the west and east edges
-     - ``route-18``
+       added and the ``fakeram7_256x32`` with 2.0 mW, each partition at its
+       own run's power
+     - 0.49% on ``VDD`` at a ``clk_core`` leaf buffer by the west edge,
+       0.55% on ``VSS`` at ``u_channel2``'s pins
+     - ``route-20``
+
+The top's drop at the worst partition pin (0.35% on ``VDD``, 0.55% on
+``VSS``) plus the partition's own is 0.89% and 1.07%, within the chip's 2%.
 
 Test
 ----

@@ -393,6 +393,26 @@ standard-cell area of the level without taps.
      - 0 (router)
      - 39,119 (flow)
      - 5,105.7
+   * - ``route-20``
+     - ``ppr_channel``
+     - rebuilt from synthesis (RTL ``37085c5``, new port ``rep_busy``); routed +31.3 ps, ECO one round (63 cells) to +32.2 ps; sign-off with power and IR on the locked limits as they now stand: SIGNOFF PASS, 29 checks, in the whole run after its record run
+     - +32.3 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 24,691 (flow)
+     - 3,741.9
+   * - ``route-20``
+     - ``dampier_ppr``
+     - rebuilt from synthesis on the new views; groute +20.0 incremental, +4.8 fresh, +19.3 after; routed +4.0 ps, ECO to +4.9 ps (56 cells), shift round 2 cells; sign-off 29 passed in the whole run after its record run, ``levels`` on the partition's PASS, ``sdc`` open on its row; every own check passes
+     - +5.1 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 (router)
+     - 39,179 (flow)
+     - 5,118.9
 
 Records:
 
@@ -451,6 +471,10 @@ Records:
   (the cause of ``route-15``'s flat miss), leaf-buffer copies for macro clock
   pins and far sinks (the top's clock-pin slew closed), the flat check's port
   reference, and the top's sign-off with only ``tool:`` rows open.
+- ``route-20.rst``: repairs withdrawn until their PPR sequence starts, the
+  APB reset's cut access finished without an answer, three bench checks that
+  fail before the mends; the partition's power and IR signed off on the
+  locked limits as they now stand, and with them its SIGNOFF PASS.
 - ``route-19.rst``: the four-scene session's 25 ps traced to fresh against
   incremental global routes (routing on the stored routes tried and left
   out, a second repair on fresh routes kept), the ECO's 2.6 ps to the order

@@ -14,79 +14,72 @@ the top `dampier_ppr` (four `fakeram7_64x256` fail-row tables and a
 
 ![Top level after routing](runs/dampier_ppr_layout.png)
 
-The top of `route-19` (commit 0691cea) after routing, fill left out: cells
+The top of `route-20` (commit 7eee133) after routing, fill left out: cells
 shaded by module, the four partitions along the south edge, the fail-row
 SRAMs upright in the north band, the `clk_core` trunk (red) and the clock
 gates (yellow). The partition's picture, `runs/ppr_channel_layout.png`, is
-`route-19`'s too.
+`route-20`'s too.
 
-**The design is not signed off.** Neither level has a SIGNOFF PASS, and
-neither can have one while the command refuses the partition's locked
-`macro_mw` of 0.0 (`tool:` rows). The latest build, `route-19`
-(`runs/route-19.rst`), is commit 0691cea: both levels rebuilt from the
-floorplan by `make signoff` in the main checkout, then `make record`'s runs
-and whole sign-off runs on the same build. Every figure below is from that
-build unless the Targets table names another run.
+**The design is not signed off.** The partition `ppr_channel` has a SIGNOFF
+PASS. The top has every check but one: `sdc` stays open on its `tool:` row.
+The latest build, `route-20` (`runs/route-20.rst`), is commit 7eee133: both
+levels rebuilt from synthesis by `make signoff` in the main checkout, then
+`make record`'s runs and whole sign-off runs on the same build. The whole
+runs read the RTL of b06a0ac, whose only change is a cast that Icarus needs;
+both levels synthesize from it to the same netlists, byte for byte. Every
+figure below is from that build unless the Targets table names another run.
 
+- The partition: SIGNOFF PASS, 29 checks, among them power (23.52 mW at the
+  workload, each register file at its Liberty power) and IR (0.54% on VDD
+  and 0.52% on VSS against 0.8%), which the command now runs on the locked
+  limits as they stand. Setup +32.3 ps, hold +6.5 ps.
+- The top: 29 checks pass in a whole run after its record run, among them
+  `levels` on the partition's PASS, slack (setup +5.1 ps, hold +6.1 ps at
+  every corner in both modes), clocks (clock-pin slew 36.2 ps at TT, port
+  registers within 46.9 ps of the mean against 47.15 ps), power (124.0 mW,
+  each partition at its own run's 23.52 mW) and IR (0.49% and 0.55%). Open
+  only `sdc` (the channel clocks' port budgets, `tool:` row).
 - Every own check passes: flat timing in both modes at SS and FF (func
-  setup +4.1 ps at SS, hold +3.3 ps at FF), the clock table (`clk_core`
-  skew 84.3 ps at SS), scan shift, gated share, SLVT share, utilization,
-  floorplan and the IR stand-in (0.514% and 0.498% against 0.8%).
-- The top: 28 checks pass in a whole run after its record run (`record`
-  passes), among them slack (setup +4.1 ps, hold +5.7 ps at every corner in
-  both modes), clocks (clock-pin slew 35.5 ps at TT, port registers within
-  43.2 ps of the mean), electrical, constrained, exceptions, routing, DRC,
-  LVS, power (29.96 mW) and IR (0.58%). Open only `sdc` (the channel clocks'
-  port budgets, `tool:` row) and `levels`, which follows the partition.
-- The partition: 27 checks pass in a whole run after its record run (setup
-  +39.7 ps, hold +3.3 ps); open only power and IR, which the command refuses
-  on the locked `macro_mw` of 0.0 (`tool:` rows, tried again).
-- This round traced the two gaps that `route-18` left: the four-scene
-  session's 25 ps was the global routes (a session's incremental routes read
-  better than a fresh routing of the same placement), and the ECO's 2.6 ps
-  was the order in which it read the SDC and the wires, now sign-off's. The
-  shift-mode repairs share one set of procedures with the ECO, and the shift
-  round is routed again after a stop like the other rounds.
-- Against `route-18` the top's margins are a few ps smaller (setup +4.1
-  against +6.4 ps, `clk_core` skew 84.3 against 67.2 ps); the changes act
-  from global routing on, and the top's placement already read 18 ps less.
+  setup +5.1 ps at SS, hold +6.1 ps at FF), the clock table (`clk_core`
+  skew 82.8 ps at SS), scan shift, gated share, SLVT share, utilization and
+  floorplan.
 
 ## Targets
 
 Figures come from release 1.0 (commit 67175ba; sign-off with the release
 bars, own checks on the same build), except where the Run column names
-another run. Route-19's figures are from the build of commit 0691cea
+another run. Route-20's figures are from the build of commit 7eee133
 described above: sign-off runs without the release bars, and own checks on
 the same databases. Route-16's come from the partition of c58b171
 and the top of c055d7c, and route-12's from flow commit 92220ee.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, partition | met | +39.7 ps (sign-off, both modes, all corners) | route-19 |
-| Hold at SS, TT and FF, partition | met | +3.3 ps (sign-off; route-17: +5.0 ps) | route-19 |
-| Setup, top | met | +4.1 ps (sign-off, both modes, all corners; route-18: +6.4 ps; release 1.0: -153.2 ps) | route-19 |
-| Hold, top | met | +5.7 ps (sign-off, both modes; route-18: +5.9 ps; release 1.0: shift -35.4 ps at FF) | route-19 |
-| Setup and hold, flat across both levels | met | func: setup +4.1 ps at SS and +215.2 ps at FF, hold +16.4 ps at SS and +3.3 ps at FF; shift: setup +285.6 ps at SS, hold +16.4 ps at SS and +5.7 ps at FF | route-19, `scripts/flat_timing` |
-| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 519.5 ps at SS, 313.4 ps at FF | route-19, `scripts/clock_table` |
-| `clk_core` skew, flat | 100 ps or less | 84.3 ps at SS (435.2 to 519.5 ps; route-18: 67.2 ps), 46.5 ps at FF | route-19, `scripts/clock_table` |
-| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 268.2 to 296.7 ps, skew 26.7 ps at SS; 16.6 ps at FF | route-19, `scripts/clock_table` |
-| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-19, `scripts/clock_table` |
-| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | met: 43.2 ps at SS (route-18: 34.3 ps); clock-pin slew 35.5 ps at TT (route-15: 167.4 ps on one `clk_core` leaf) | route-19 |
-| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | met, with every port buffered | route-19 |
-| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,083) | route-19, `scripts/gated_share` |
-| SLVT share of cells | 25% or less | 0% | route-19, `scripts/slvt_share` |
-| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-19 (floorplan unchanged since route-11), `scripts/utilization` |
-| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-19, `scripts/utilization` |
+| Setup at SS, 5% OCV, partition | met | +32.3 ps (sign-off, both modes, all corners; route-19: +39.7 ps) | route-20 |
+| Hold at SS, TT and FF, partition | met | +6.5 ps (sign-off; route-19: +3.3 ps) | route-20 |
+| Setup, top | met | +5.1 ps (sign-off, both modes, all corners; route-19: +4.1 ps; release 1.0: -153.2 ps) | route-20 |
+| Hold, top | met | +6.1 ps (sign-off, both modes; route-19: +5.7 ps; release 1.0: shift -35.4 ps at FF) | route-20 |
+| Setup and hold, flat across both levels | met | func: setup +5.1 ps at SS and +215.6 ps at FF, hold +10.0 ps at SS and +6.1 ps at FF; shift: setup +325.3 ps at SS, hold +10.0 ps at SS and +6.5 ps at FF | route-20, `scripts/flat_timing` |
+| `clk_core` insertion, flat, port to flop through the gates | 600 ps or less | 514.1 ps at SS, 307.0 ps at FF | route-20, `scripts/clock_table` |
+| `clk_core` skew, flat | 100 ps or less | 82.8 ps at SS (431.3 to 514.1 ps; route-19: 84.3 ps), 42.3 ps at FF | route-20, `scripts/clock_table` |
+| `clk_ch` insertion and skew, flat | 350 ps, 80 ps | 269.6 to 295.8 ps, skew 25.4 ps at SS; 18.7 ps at FF | route-20, `scripts/clock_table` |
+| Gate enables on propagated clocks | met | all ten gates at SS and FF | route-20, `scripts/clock_table` |
+| Port registers and clock-pin slew, top (sign-off `clocks`) | within 47.15 ps of the mean; 60 ps at TT | met: 46.9 ps at SS (route-19: 43.2 ps); clock-pin slew 36.2 ps at TT (route-15: 167.4 ps on one `clk_core` leaf) | route-20 |
+| Slew, capacitance and fanout, top (sign-off `electrical`) | 160 ps at SS | met, with every port buffered | route-20 |
+| Gated share of `clk_core` flops, return bus aside | 60% or more | 69.2% (7,673 of 11,092) | route-20, `scripts/gated_share` |
+| SLVT share of cells | 25% or less | 0% | route-20, `scripts/slvt_share` |
+| Starting utilization, partition | 54% | 54.5% of the scan netlist at the floorplan, as the locked limits define it (56.1% after placement) | route-20 (floorplan unchanged since route-11), `scripts/utilization` |
+| Starting utilization, top | 50% | 49.5% of the scan netlist at the floorplan (50.6% after placement in route-12) | route-20, `scripts/utilization` |
 | Channels between partitions | 12 um or less | 10.368 um | `flow/dampier_ppr.cfg.tcl`, `scripts/floorplan_check` |
 | Die area (the specification's outline) | 7,023 um2 and 79,822 um2 | 7,022.9 um2 and 79,820.5 um2 (sign-off) | release 1.0 |
-| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: not measured by the command (tool row); `scripts/ir_drop` 0.514% and 0.498% (route-17: 0.826% and 0.843%) at an activity that draws twice the workload's power; top: 0.580% and 0.492% in sign-off (route-18: 0.489% and 0.493%), where each partition draws only what its timing view states (the command's note); top plus the partition's stand-in 1.09% and 0.99%; an IR-only run with each partition at its own 23.4 mW read 0.58% and 0.56% on `route-7`'s routing with this grid | route-19 (release 1.0 for the IR-only run) |
+| Static IR drop | 0.8% partition, 1.2% top, 2% in all | partition: 0.54% (VDD) and 0.52% (VSS) in sign-off, at the read-address register file; top: 0.49% and 0.55% in sign-off, each partition at its own run's 23.52 mW (route-19: 0.58% and 0.49% with the partitions at their views' power); the top's drop at the worst partition pin (0.35% and 0.55%) plus the partition's own, 0.89% and 1.07% | route-20 |
 | Compare throughput | 1000 bursts per kcycle | 1000 | bench `workload` (sign-off) |
 | Analysis throughput | 500 records per kcycle | 511 | bench `workload` (sign-off) |
-| Cells per partition (routed) | about 22,000 | 24,746 (21,791 after synthesis) | route-19 |
-| Top's own cells (routed) | about 16,000 | 39,119 (27,108 after synthesis) | route-19 |
+| Cells per partition (routed) | about 22,000 | 24,691 (21,793 after synthesis) | route-20 |
+| Top's own cells (routed) | about 16,000 | 39,179 (27,037 after synthesis) | route-20 |
 | Coverage, lines and branches | 90% | partition 99.3% and 98.5%; top 99.1% and 98.4% | release 1.0 |
 | Mutants | 85% and 70% (control) | partition 90% and 90%; top 100% and 90% (survivor 101, `ppr_repair_log.sv:120`, stays open in `tb/README.md`; 109 is shown equivalent there) | release 1.0 |
-| Scan shift, every chain | passes | all ten top chains (22,863 flops, 4 lockup latches) and both partition chains (4,376 flops, 1 lockup latch) pass | route-19, `scripts/scan_shift` |
+| Scan shift, every chain | passes | all ten top chains (22,872 flops, 4 lockup latches) and both partition chains (4,378 flops, 1 lockup latch) pass | route-20, `scripts/scan_shift` |
 
 ## Closed and open
 
@@ -208,23 +201,38 @@ Closed in route-19 (`runs/route-19.rst`):
   mode SDCs, the shift round is routed again after a stop like the other
   rounds, and the route stage and the ECO stop on a net without a wire.
 
+Closed in route-20 (`runs/route-20.rst`):
+
+- The partition's power and IR checks run on the locked limits as they now
+  stand (no `macro_mw` for the register files) and pass: 23.52 mW, 0.54%
+  and 0.52% against 0.8%. The partition has a SIGNOFF PASS, and with it the
+  top's `levels`. The own stand-in `scripts/ir_drop` is removed.
+- A repair that waits for its channel's test or fence is withdrawn by
+  clearing `REPAIR_ENABLE` or by `TABLE_CLEAR` (the partition's new port
+  `rep_busy` tells the scheduler whether the PPR sequence has started), and
+  `TABLE_CLEAR` also withdraws a retest that waits for a test.
+- An access that `rst_apb_n` cuts is finished in the core without an
+  answer, so the first transfer after the release is carried out.
+
 Open (each stands in `signoff/pending`):
 
-- The partition's power and IR checks: the command refuses the locked
-  `macro_mw` of 0.0 (`tool:` rows, tried again in route-19);
-  `scripts/ir_drop` stands in and passes. With them, `levels` at the top.
 - The top's `sdc` check on the channel clocks' port budgets (`tool:` row).
 
 Weaknesses found and left (not in `signoff/pending`, since no check fails on
-them): a fresh global routing of a repaired placement reads 10 to 39 ps of
-setup below the repairing session's incremental routes at the top (none at
-the partition), not traced further; against `route-18` the top's `clk_core`
-spread grew to 84.3 ps and its port registers to 43.2 ps of 47.15 ps, not
-traced; `flow/eco_route.tcl` and `flow/finish.tcl` read the SDC before the
-wires (they only report); the resizer's hold summary counts nothing in a
-session with several modes; OpenSTA's `check_setup` lists the gates' `SE`
-pins as unconstrained in shift mode, although the bound on `test_mode` times
-them (`runs/route-17.rst`).
+them): a fresh global routing of a repaired placement reads up to 39 ps of
+setup below the repairing session's incremental routes at the top (in
+`route-20` 15.2 ps, and 8.5 ps after the second repair), not traced further; the
+top's port registers sit within 46.9 ps of the mean against 47.15 ps, and
+the `clk_core` spread is 82.8 ps, neither traced; `flow/eco_route.tcl` and
+`flow/finish.tcl` read the SDC before the wires (they only report); the
+resizer's hold summary counts nothing in a session with several modes;
+OpenSTA's `check_setup` lists the gates' `SE` pins as unconstrained in
+shift mode, although the bound on `test_mode` times them
+(`runs/route-17.rst`). The bench's check of the `rst_apb_n` fault rests on
+timing that holds a TABLE_LOW read past the reset, and no port shows that
+the hold happened; the fence-withdrawal check lands only in the grace
+window, never in the drain; and no bench run forces a withdrawal in the very
+cycle in which the partition starts the sequence.
 
 ## Layout
 
@@ -243,7 +251,7 @@ them (`runs/route-17.rst`).
   the ECO stage (`flow/eco.sh`, `flow/eco.tcl`, `flow/eco_route.tcl`, and at the top `flow/eco_shift.tcl`), the top's sessions with both modes (`flow/scenes.tcl`, `flow/mode_sdc.tcl`) and the hand-off views (`flow/handoff.mk`).
 - `scripts/`: own checks (gated share, SLVT share, utilization, floorplan and
   scan, four-state reset check, scan shift simulation, clock table, gate
-  table, flat timing, IR stand-in), and `drop_map`, which draws drop maps and checks nothing. `tests/`: the checks' bad inputs, run by
+  table, flat timing), and `drop_map`, which draws drop maps and checks nothing. `tests/`: the checks' bad inputs, run by
   `tests/run_check_faults`.
 - `runs/`: the run table, run records, the gate table and layout pictures.
 
@@ -256,9 +264,9 @@ project's sign-off. `make model` also needs Debian's `rumur`. The ASAP7
 platform is read where it lies in `$FLOW_HOME/platforms/asap7`.
 
 Where the command cannot serve the design, the item stays open with a reason
-that starts with `tool:` and an own check stands in. Now that is the
-partition's power and IR checks, which stop on the locked `macro_mw` of 0.0
-for the register files; `scripts/ir_drop` stands in (it passes on route-19).
+that starts with `tool:` and an own check stands in. Now that is the top's
+`sdc` check, which judges the channel clocks' port budgets at the port's own
+edge; `scripts/flat_timing` times those paths across both levels and passes.
 
 ## Use
 
