@@ -896,7 +896,10 @@ Partition ports
      - 1, 2, 20
      - ``clk_core``
      - repair request, level, held until ``rep_ack`` rises or withdrawn while
-       ``rep_busy`` is low; ``rep_op`` 0 soft repair, 1 hard repair, 2 retest
+       ``rep_busy`` is low; ``rep_op`` 0 soft repair, 1 hard repair, 2 retest.
+       ``rep_op`` and ``rep_key`` are held with ``rep_request``. After a
+       withdrawal they stay until the next cycle, and until ``rep_ack`` rises
+       if ``rep_busy`` is high in that cycle
    * - ``rep_ack``, ``rep_aborted``
      - out
      - 1, 1
