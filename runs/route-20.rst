@@ -287,6 +287,23 @@ Noticed and left
   step 7); a controller sees one refresh interval stretched by the fence's
   closing time.
 
+The ``sdc`` row tried again
+---------------------------
+
+``signoff run --only sdc`` on the top's ``route-20`` build (2026-12-24),
+with ``signoff`` 1.6d as in the whole runs above, gives the same figures
+(tool's lines, cut):
+
+.. code-block:: text
+
+    OPEN  sdc          26 of 28 items passed, 839 s
+            fail input_delay/func: scan_in[1], scan_in[3], scan_in[5] and 1 more:
+              [0.2289, 0.3289] ns against the mean clock arrival at SS (min at most 0,
+              max at least 0.1); tap_ch0_rddata[0], ... and 1025 more: [0.2289, 0.5589] ns
+              against the mean clock arrival at SS (min at most 0, max at least 0.33)
+            fail output_delay/func: scan_out[1], scan_out[3], scan_out[5] and 1 more:
+              [-0.2289, -0.1289] ns against the mean clock arrival at SS
+
 Next
 ----
 
