@@ -1808,6 +1808,16 @@ module dampier_ppr_tb;
     logic [31:0] data;
     bit error;
     bit dropped;
+    logic [7:0] held_offset [17] = '{CH_TIMING0, CH_TIMING1, CH_TIMING2, CH_PPR_TIMING, CH_RANGE_BANK, CH_RANGE_ROW,
+                                      CH_RANGE_COL, CH_PATTERN, CH_THRESHOLD, CH_MARCH0, CH_MARCH0 + 8'h04,
+                                      CH_MARCH0 + 8'h08, CH_MARCH0 + 8'h0C, CH_MARCH0 + 8'h10, CH_MARCH0 + 8'h14,
+                                      CH_MARCH0 + 8'h18, CH_MARCH0 + 8'h1C};
+    logic [31:0] held_data [17] = '{32'h1122_3344, 32'h0155_0C2A, 32'h2233_4455, 32'h0123_0456, 32'h0000_0A53,
+                                    32'h1234_0567, 32'h0000_012A, 32'h0000_C606, 32'h0000_1005, 32'h0000_0123,
+                                    32'h0000_0234, 32'h0000_0345, 32'h0000_0456, 32'h0000_0567, 32'h0000_0678,
+                                    32'h0000_0789, 32'h0000_089A};
+    logic [31:0] held_mask [17] = '{'1, 32'h03FF_0F3F, '1, '1, 32'hFF3, 32'h7FFF_7FFF, 32'h13F, 32'hFF07, 32'h3F3F,
+                                    32'hFFF, 32'hFFF, 32'hFFF, 32'hFFF, 32'hFFF, 32'hFFF, 32'hFFF, 32'hFFF};
     timing = ppr_model::short_timing();
     for (int channel = 0; channel < CHANNELS; channel++) begin
       program_timing(channel, timing);
@@ -1864,12 +1874,21 @@ module dampier_ppr_tb;
                       "CH_PATTERN write held by the core reset");
     end
 
+    // Every RW channel field away from its reset value before the next core reset
+    for (int channel = 0; channel < CHANNELS; channel++)
+      foreach (held_offset[index])
+        write_check(channel_address(channel, held_offset[index]), held_data[index], held_mask[index]);
+
     // The channel request stage leaves reset empty, so the last write before a core reset is not repeated
     write_register(channel_address(2, CH_TIMING0), 32'h0A09_0807);
     pulse_core_reset(8);
     for (int channel = 0; channel < CHANNELS; channel++)
       expect_register(channel_address(channel, CH_TIMING0), 32'h1021_0E0E, '1,
                       $sformatf("channel %0d: CH_TIMING0 after a core reset that followed a channel write", channel));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      foreach (held_offset[index])
+        expect_register(channel_address(channel, held_offset[index]), channel_shadow[channel][held_offset[index] >> 2],
+                        held_mask[index], $sformatf("channel %0d: RW register after a core reset", channel));
     core_wait(300);
 
     // Unfenced again, with a transfer in the first APB cycle after release, and a host REFA
@@ -2377,7 +2396,7 @@ module dampier_ppr_tb;
       expect_register(channel_address(channel, CH_PPR_TIMING), 32'hC350_03E8, '1, "CH_PPR_TIMING reset value");
       expect_register(channel_address(channel, CH_THRESHOLD), 32'h0802, 32'h3F3F, "CH_THRESHOLD reset value");
       expect_register(channel_address(channel, CH_RECORD_COUNT), '0, 32'hFFFF, "CH_RECORD_COUNT reset value");
-      expect_register(channel_address(channel, CH_RANGE_COL), '0, 32'h100, "CH_RANGE_COL.ROW_FAST reset value");
+      expect_register(channel_address(channel, CH_RANGE_COL), '0, 32'h13F, "CH_RANGE_COL reset value");
     end
 
     // Read and write, with the clamps

@@ -55,6 +55,7 @@ checks below, the default draw on the current RTL catches 30 of 30 and 18 of
 | top | `ppr_bist.sv:101`, bit 4 of `record_count` inverted in `outstanding` (channel 0) | `thresholds`, channel 0 reads at RL 20 while 15 records are held, no gap in any row |
 | top | `ppr_reset_sync.sv:12`, `stage_one` of the APB reset synchronizer stuck at 0 | `reset_apb`, a read held across the release answers after 6 `clk_apb` edges |
 | top | `ppr_channel_registers.sv:97`, reset value of `request_valid` inverted (channel 1) | `reset_core`, CH_TIMING0 of every channel after a reset that follows a channel write |
+| top | `ppr_channel_registers.sv:150`, reset of `last_column` lost | `reset_core`, every RW channel register of the four channels after a core reset, each written away from its reset value first |
 | top | `ppr_merge_buffer.sv:105`, `fill[8]` stuck at 0 for `slot_mask` (channel 0) | equivalent, below |
 | top | `ppr_repair_log.sv:120`, `read_take` inverted as the enable of `read_zero` | open, below |
 | partition | `ppr_region_request.sv:28`, `at_high` inverted in `u_test_request` | `reset_ch`, test gate request after a reset of idle channel 0 |
