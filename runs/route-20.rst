@@ -304,6 +304,15 @@ with ``signoff`` 1.6d as in the whole runs above, gives the same figures
             fail output_delay/func: scan_out[1], scan_out[3], scan_out[5] and 1 more:
               [-0.2289, -0.1289] ns against the mean clock arrival at SS
 
+``make signoff`` on commit 4ceaf30 (2026-12-25), from an empty build folder
+on a new machine and with the same RTL and flow, rebuilt both levels and gave
+route-20's figures again. The partition has its SIGNOFF PASS (setup +32.3 ps,
+hold +6.5 ps, power 23.52 mW). The top is SIGNOFF OPEN with 29 checks passed
+and the same two ``sdc`` lines (-min 228.9 ps), at setup +5.1 ps, hold
++6.1 ps and power 124.0 mW. Every own check passed. The bench of that commit
+adds the reset checks of ``reset_core``, and the mutant draws left the same
+survivors at both levels.
+
 Next
 ----
 

@@ -217,7 +217,8 @@ Closed in route-20 (`runs/route-20.rst`):
 Open (each stands in `signoff/pending`):
 
 - The top's `sdc` check on the channel clocks' port budgets (`tool:` row;
-  tried again on `route-20`'s build: the same -min of 228.9 ps).
+  tried again on `route-20`'s build and on a rebuild of commit 4ceaf30:
+  the same -min of 228.9 ps).
 
 Weaknesses found and left (not in `signoff/pending`, since no check fails on
 them): a fresh global routing of a repaired placement reads up to 39 ps of
